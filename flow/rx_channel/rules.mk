@@ -12,7 +12,7 @@ RX_SESSION = FLOW_HOME=$(FLOW_HOME) RESULTS=$(RX_RESULTS) SDC=$(CURDIR)/constrai
   FAST_LIBS="$(RX_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %fast_1p32V_m55C.lib,$(RX_MEMORY_VIEWS))"
 
 .PHONY: rx_channel-synth rx_channel-floorplan rx_channel-place rx_channel-gp rx_channel-cts rx_channel-grt \
-  rx_channel-route rx_channel-final rx_channel-eco rx_channel-abstract rx_channel-timing rx_channel-timing-cts rx_channel-timing-grt \
+  rx_channel-route rx_channel-final rx_channel-eco rx_channel-closed rx_channel-abstract rx_channel-timing rx_channel-timing-cts rx_channel-timing-grt \
   rx_channel-timing-final \
   rx_channel-image rx_channel-route-image \
   rx_channel-flow-checks rx_channel-clean
@@ -70,10 +70,35 @@ rx_channel-eco:
 	  ECO_SOURCE=$(RX_ECO_SOURCE) ECO_PARASITICS=$(abspath $(RX_ECO_PARASITICS)) ECO_HOLD_MARGIN=$(RX_ECO_HOLD_MARGIN)
 	$(RX_ORFS) do-6_report do-gds
 
+# Closing rounds
+# The routed partition is closed by two ECO rounds, each timed with the parasitics of a sign-off
+# run on the layout it starts from (runs/rx_channel/eco.rst). The first starts again from
+# 5_route.odb with hold repair to 0.08 ns, the second from the first's database with no hold
+# margin. A failing check in those runs is what the rounds are for, so only their parasitics
+# are required. The stamp keeps the rounds from running again on a closed database.
+RX_CLOSE_CHECKS = timing,placement,macros,grid,routing,antenna,crossings,structure
+RX_CLOSE_RUNS = build/signoff_runs/rx_close
+RX_CLOSED := $(RX_RESULTS)/6_closed.stamp
+
+rx_channel-closed: rx_channel-final
+	$(MAKE) --no-print-directory $(RX_CLOSED)
+
+$(RX_CLOSED): $(RX_RESULTS)/5_route.odb flow/rx_channel/eco.tcl flow/rx_channel/memory_loads.tcl
+	-$(SIGNOFF) run signoff/rx_channel.toml --only $(RX_CLOSE_CHECKS) -j 4 --out $(RX_CLOSE_RUNS)1
+	test -f $(RX_CLOSE_RUNS)1/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory rx_channel-eco RX_ECO_SOURCE=$(RX_RESULTS)/5_route.odb \
+	  RX_ECO_PARASITICS=$(RX_CLOSE_RUNS)1/parasitics RX_ECO_HOLD_MARGIN=0.08
+	cp $(RX_RESULTS)/6_final.odb $(RX_RESULTS)/6_final_eco1.odb
+	-$(SIGNOFF) run signoff/rx_channel.toml --only $(RX_CLOSE_CHECKS) -j 4 --out $(RX_CLOSE_RUNS)2
+	test -f $(RX_CLOSE_RUNS)2/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory rx_channel-eco RX_ECO_SOURCE=$(RX_RESULTS)/6_final_eco1.odb \
+	  RX_ECO_PARASITICS=$(RX_CLOSE_RUNS)2/parasitics RX_ECO_HOLD_MARGIN=0.0
+	touch $@
+
 # Timing views are written one corner a session, so the fast view keeps its own clock-to-output.
 RX_VIEWS := $(RX_WORK)/views
 
-rx_channel-abstract: rx_channel-final
+rx_channel-abstract: rx_channel-closed
 	$(RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rx_channel/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast CORNERS=fast
 	$(RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rx_channel/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typ CORNERS=typ
 	$(RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rx_channel/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow CORNERS=slow
