@@ -135,10 +135,10 @@ names = ["scan_lockup0", "scan_lockup1", "scan_lockup2", "scan_lockup3", "scan_l
 reason = "lockup latches where the top's chain segments enter the partitions"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_chan*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after synthesis, and after placement each chain gets a top segment and a lockup latch ahead of its partition"
+reason = "flops are swapped for scan flops after synthesis, and after placement each chain gets a top segment and a lockup latch ahead of its partition, which then drives the partition's scan_in in place of the scan_in port; with scan_en low no partition reads its scan_in"
 
 # Mutants
 
