@@ -61,7 +61,7 @@ ci: ci-models ci-xcheck ci-function-rx_channel ci-function-alwar_rx ci-flow ci-e
 
 # The whole flow at both levels, the full sign-off runs and the project's own reports. Takes
 # hours. Every part runs to its end, so that one miss does not hide the others.
-signoff: rx_channel-abstract alwar_rx-final
+signoff: rx_channel-abstract alwar_rx-closed
 	status=0; \
 	$(SIGNOFF) run signoff/rx_channel.toml -j $(NUM_CORES) --out $(SO_OUT)/rx_channel || status=1; \
 	$(SIGNOFF) run signoff/alwar_rx.toml -j $(NUM_CORES) --out $(SO_OUT)/alwar_rx || status=1; \

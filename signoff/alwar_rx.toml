@@ -145,3 +145,9 @@ reason = "flops are swapped for scan flops after synthesis, and after placement 
 [[mutants.keep]]
 module = "rise_delay"
 reason = "its delays are its function: a stuck delayed input changes only when a rising bit arrives, which a zero-delay simulation cannot show; the lane capture report checks it"
+
+# Decks
+# The kit's extra rules are left out at the top, as a release does above 10,000 cells. Their
+# tiles held 28 GB of the machine's 48 GB on the second route before they were stopped.
+[decks]
+extra_rules = false

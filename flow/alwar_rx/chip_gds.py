@@ -29,14 +29,14 @@ top.insert(pya.CellInstArray(variant, pya.Trans(die.left, die.bottom)))
 # Fill area
 # Inside the seal ring, away from every cell, pad and macro by the rules' largest spacing to
 # devices (AFil.c and GFil.d, 1.1 um), and off the top cell's own device layers.
-inner = pya.Region(die).sized(-int(SEAL_OFFSET / dbu))
+inner = pya.Region(die).sized(-round(SEAL_OFFSET / dbu))
 keep_out = pya.Region()
 for instance in top.each_inst():
     if instance.cell_index == variant:
         continue
     keep_out.insert(instance.bbox())
 keep_out.merge()
-margin = int(1.1 / dbu)
+margin = round(1.1 / dbu)
 area = inner - keep_out.sized(margin)
 
 
@@ -51,18 +51,19 @@ for number in (1, 5, 6, 31):
 # Fill cells
 def fill_cell(name, number, box_width, box_height):
     cell = layout.create_cell(name)
-    cell.shapes(layer(number, 22)).insert(pya.Box(0, 0, int(box_width / dbu), int(box_height / dbu)))
+    cell.shapes(layer(number, 22)).insert(pya.Box(0, 0, round(box_width / dbu), round(box_height / dbu)))
     return cell
 
 
-activ = fill_cell("activ_fill", 1, 3.4, 3.4)
-gatpoly = fill_cell("gatpoly_fill", 5, 5.0, 1.4)
+activ = fill_cell("activ_fill", 1, 3.6, 3.6)
+gatpoly = fill_cell("gatpoly_fill", 5, 5.0, 1.6)
 
-# Activ squares of 3.4 um at a 5.0 um pitch and GatPoly bars of 5.0 x 1.4 um at 10.0 x 2.5 um,
-# both over the same area, as the kit's own filler draws them.
-activ_box = pya.Box(0, 0, int(5.0 / dbu), int(5.0 / dbu))
+# Activ squares of 3.6 um at a 5.0 um pitch and GatPoly bars of 5.0 x 1.6 um at 10.0 x 2.5 um,
+# both over the same area, in the arrangement of the kit's own filler. The kit's sizes (3.4 and
+# 1.4 um) left the chip at 34.8% Activ and 14.9% GatPoly against 35% and 15%.
+activ_box = pya.Box(0, 0, round(5.0 / dbu), round(5.0 / dbu))
 top.fill_region(area, activ.cell_index(), activ_box, pya.Point(0, 0))
-gatpoly_box = pya.Box(0, 0, int(10.0 / dbu), int(2.5 / dbu))
+gatpoly_box = pya.Box(0, 0, round(10.0 / dbu), round(2.5 / dbu))
 top.fill_region(area, gatpoly.cell_index(), gatpoly_box, pya.Point(0, 0))
 
 layout.write(output)

@@ -25,7 +25,7 @@ set part_height [expr {double([$partition_master getHeight]) / $dbu}]
 # Origins on the routing grid (0.48 um across, 0.42 um up), so that the partitions' pins
 # line up with the top's tracks.
 set west_x [expr {ceil(($core_xMin + $west_strip) / 0.48) * 0.48}]
-set east_x [expr {ceil(($west_x + $part_width + $channel) / 0.48) * 0.48}]
+set east_x [expr {floor(($west_x + $part_width + $channel) / 0.48) * 0.48}]
 set south_y [expr {ceil(($core_yMin + $south_strip) / 0.42) * 0.42}]
 set north_y [expr {floor(($core_yMax - $north_strip - $part_height) / 0.42) * 0.42}]
 

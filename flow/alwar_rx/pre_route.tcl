@@ -107,7 +107,8 @@ global_connect
 
 # Routing capacity
 # Metal2 and Metal3 carry the pin access, so they are held back for the detailed router. With
-# 0.15 above them as well, Metal5 overflowed in a few places (24 edges) at 18% use overall.
+# 0.15 above them as well, Metal5 overflowed in a few places (24 edges) at 18% use overall, and
+# with 0.5 on Metal3 one Metal3 edge at the west end of the bank rows was one track over.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05

@@ -91,3 +91,27 @@ alwar_rx-clock-report:
 
 alwar_rx-clean:
 	rm -rf $(ALWAR_RX_WORK)
+
+# Closing round
+# The routed top is closed by one ECO round timed with the parasitics of a sign-off run on the
+# flow's database (runs/alwar_rx/route3.rst). Cells beside the memories leave first. A failing
+# check in that run is what the round is for, so only its parasitics are required. The stamp
+# keeps the round from running again on a closed database.
+include flow/alwar_rx/eco.mk
+
+ALWAR_RX_CLOSE_CHECKS = timing,placement,macros,grid,routing,antenna,structure,crossings
+ALWAR_RX_CLOSE_RUNS = build/signoff_runs/top_close
+ALWAR_RX_CLOSED := $(ALWAR_RX_RESULTS)/6_closed.stamp
+
+.PHONY: alwar_rx-closed
+alwar_rx-closed: alwar_rx-final
+	$(MAKE) --no-print-directory $(ALWAR_RX_CLOSED)
+
+$(ALWAR_RX_CLOSED): $(ALWAR_RX_RESULTS)/5_route.odb flow/alwar_rx/eco.tcl flow/alwar_rx/macro_clearance.tcl
+	-$(SIGNOFF) run signoff/alwar_rx.toml --only $(ALWAR_RX_CLOSE_CHECKS) -j 4 --out $(ALWAR_RX_CLOSE_RUNS)1
+	test -f $(ALWAR_RX_CLOSE_RUNS)1/parasitics/slow_1p08V_125C.spef
+	$(ALWAR_RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/alwar_rx/macro_clearance.tcl RUN_LOG_NAME_STEM=6_0_clearance \
+	  ECO_SOURCE=$(ALWAR_RX_RESULTS)/5_route.odb ECO_TARGET=$(ALWAR_RX_RESULTS)/6_0_clear.odb
+	$(MAKE) --no-print-directory alwar_rx-eco ALWAR_RX_ECO_SOURCE=$(ALWAR_RX_RESULTS)/6_0_clear.odb \
+	  ALWAR_RX_ECO_PARASITICS=$(ALWAR_RX_CLOSE_RUNS)1/parasitics
+	touch $@

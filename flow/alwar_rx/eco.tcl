@@ -1,0 +1,345 @@
+# Timing ECO on the routed top
+# Runs once a mode. The first pass (shift) legalizes its changes and hands an unrouted database on;
+# the second (func) routes both passes' changes and writes 6_1_fill.odb for the final report and GDS.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The partition's typical view is not among the flow's libraries, which serve synthesis too.
+if {"typ" in $::env(CORNERS)} {
+  set slow_view [lsearch -inline $::env(SLOW_LIB_FILES) *rx_channel_slow.lib]
+  read_liberty -corner typ [string map {_slow.lib _typ.lib} $slow_view]
+}
+read_db $::env(ECO_SOURCE)
+
+# Constraints as sign-off reads them
+# Sign-off holds scan_en in the functional mode, and times the forwarded clock one corner at a
+# time. With several corners in one session out_clk takes the fast latency against slow data, so
+# the result pins are left out of the repair, as in the flow.
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $::env(PROJECT_DIR)/constraints/alwar_rx_$mode.sdc
+set_propagated_clock [all_clocks]
+if {$mode eq "func"} {
+  set_false_path -to [get_ports {res_data* res_valid}]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Sign-off's parasitics, one file a corner (slow_1p08V_125C.spef)
+# Placement estimates come first and the files then replace them. The resizer thus has a source
+# for the nets it makes; without one it cannot buffer (RSZ-0075) and times new nets without wires.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+set block [ord::get_db_block]
+set reports [file normalize $::env(ECO_PARASITICS)/../timing]
+
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+  }
+  return $state
+}
+
+# The database keeps brackets in instance names escaped, timing reports print them plain.
+proc iterm_of {name} {
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Routing
+# An ECO route can stop on a pin without access point (DRT-1231) on a net it did not touch. That
+# net's wire goes too and the route starts again.
+proc route_changes {} {
+  set log $::env(OBJECTS_DIR)/eco_route.log
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+    if {![catch {tee -file $log $command}]} {
+      return
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      utl::error FLW 701 "Detailed routing failed, see $log."
+    }
+    foreach {match name} $pins {
+      set iterm [iterm_of [string map {\\ {}} $name]]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 702 "Detailed routing failed at $name, which is not a pin."
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco: wires at $name removed after DRT-1231"
+    }
+  }
+  utl::error FLW 703 "Detailed routing failed three times."
+}
+
+remove_fillers
+set before [cell_state]
+global_route -start_incremental
+
+
+if {$mode eq "shift"} {
+  # Clock pins over the slew limit
+  # Sign-off holds register clock pins to 150 ps at the typical corner. A pin at the end of a long
+  # branch gets a buffer of its own beside it, which adds about 0.1 ns to its arrival.
+  set stream [open $reports/func/typ_1p20V_25C/sta.tsv]
+  set count 0
+  foreach line [split [read $stream] "\n"] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "register" || max([lindex $fields 6], [lindex $fields 7]) <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    set name [lindex $fields 1]
+    set iterm [iterm_of $name]
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL" || [string match clock_slew* [[$driver getInst] getName]]} {
+      continue
+    }
+    puts "eco: clock buffer in front of $name"
+    insert_buffer -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
+      -buffer_cell sg13g2_buf_4 -location [centre $iterm] -buffer_name clock_slew$count
+    incr count
+  }
+  close $stream
+  foreach inst [$block getInsts] {
+    if {[string match clock_slew* [$inst getName]]} {
+      [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+  }
+
+  # Capacitance and slew
+  # repair_design sees these misses on annotated parasitics but changes nothing (EST-0027), so
+  # they are taken from sign-off's reports. Pad pins face the board and are not judged.
+  set loads {}
+  set over {}
+  foreach report {max_capacitance.rpt max_slew.rpt} {
+    set stream [open $reports/func/slow_1p08V_125C/$report]
+    foreach line [split [read $stream] "\n"] {
+      if {![regexp {^(\S+/\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name limit value]} {
+        continue
+      }
+      set iterm [iterm_of $name]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isPad]} {
+        continue
+      }
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      dict set over [[$driver getInst] getName]/[[$driver getMTerm] getName] 1
+      if {$report eq "max_capacitance.rpt"} {
+        dict set loads $name $value
+      }
+    }
+    close $stream
+  }
+
+  # A memory's read data pin gets a buffer at the edge of its keep-out. Buffers and inverters are
+  # sized so that the load is at most half their limit (300 fF a unit of drive). Any other driver
+  # gets a buffer beside it.
+  set count 0
+  foreach name [dict keys $over] {
+    set iterm [iterm_of $name]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set net [get_nets -of_objects [get_pins $name]]
+    set load [expr {[dict exists $loads $name] ? [dict get $loads $name] : 0}]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [centre $iterm] x y
+      set box [$inst getBBox]
+      set pin_box [$iterm getBBox]
+      if {abs([$pin_box yMin] - [$box yMin]) < abs([$pin_box yMax] - [$box yMax])} {
+        set y [expr {[ord::dbu_to_microns [$box yMin]] - 14.0}]
+      } else {
+        set y [expr {[ord::dbu_to_microns [$box yMax]] + 14.0}]
+      }
+      puts "eco: buffer at $name"
+      insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list $x $y] -buffer_name eco_memory$count
+    } elseif {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive]} {
+      set wanted [expr {$load > 0 ? $load * 2.0 / 300.0 : $drive * 4}]
+      foreach step {1 2 4 8 16} {
+        if {$step >= $wanted} {
+          set size $step
+          break
+        }
+        set size $step
+      }
+      if {$size > $drive} {
+        puts "eco: $name from ${kind}_$drive to ${kind}_$size"
+        replace_cell [get_cells [$inst getName]] sg13g2_${kind}_$size
+      }
+    } else {
+      set size [expr {$load > 450.0 ? 8 : 4}]
+      puts "eco: buf_$size behind $name"
+      insert_buffer -net $net -buffer_cell sg13g2_buf_$size -location [centre $iterm] -buffer_name eco_drive$count
+    }
+    incr count
+  }
+}
+
+# Setup and hold
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# repair_timing can leave hold endpoints short (RSZ-0064), so a delay cell goes in front of each.
+set count 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  puts "eco: delay cell in front of [get_full_name $pin]"
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
+    -buffer_name eco_hold$count
+  incr count
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Placement
+# A hold cell at the far end of a long net leaves a small gate under the long wire, which breaks
+# the antenna rule, so each new hold cell moves next to the cell that drives it.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || ![string match *hold* [$inst getName]]} {
+    continue
+  }
+  set input [lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+  set driver [driver_of [$input getNet]]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  $inst setLocation {*}[[$driver getInst] getLocation]
+}
+
+# Cells the ECO left alone are locked, so that legalization moves only new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[lrange [dict get $before $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of changed nets
+# Nets of new, moved, resized and removed cells keep their old wires, so those go before routing.
+set after [cell_state]
+set changed {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
+    lappend changed {*}[lindex $state 3]
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    lappend changed {*}[lindex $state 3]
+  }
+}
+set cleared 0
+foreach name [lsort -unique $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: [llength [lsort -unique $changed]] nets changed, wires of $cleared removed"
+# Nets that an earlier pass changed have no wires and may have no guides, so each is reconnected,
+# which puts it on the incremental router's list. Pad nets join their bond pads without a wire.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  if {[llength [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isPad] ? 1 : [continue]}}]]} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr unrouted
+}
+puts "eco: $unrouted nets without wires taken up again"
+
+global_route -end_incremental
+
+# Each pass routes its own changes, since repair_timing on nets without wires stops the
+# incremental router (GRT-0703).
+route_changes
+
+# A hold cell's small gate on a rerouted net can break the antenna rules again.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp
+  route_changes
+  incr rounds
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+if {$mode ne "func"} {
+  write_db $::env(ECO_TARGET)
+} else {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
