@@ -1,6 +1,6 @@
 # Timing ECO on the routed top
-# Runs once a mode. The first pass (shift) legalizes its changes and hands an unrouted database on;
-# the second (func) routes both passes' changes and writes 6_1_fill.odb for the final report and GDS.
+# Runs once a mode. Each pass routes its own changes; the shift pass hands its database on, and the
+# func pass writes 6_1_fill.odb for the final report and GDS.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -27,9 +27,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Sign-off's parasitics, one file a corner (slow_1p08V_125C.spef)
-# Placement estimates come first and the files then replace them. The resizer thus has a source
-# for the nets it makes; without one it cannot buffer (RSZ-0075) and times new nets without wires.
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
 }
