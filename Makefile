@@ -23,6 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 # flow stages of each level
 -include flow/*/rules.mk
 -include scripts/reports.mk
+include tests/formal/formal.mk
 
 # sign-off
 SO_OUT := build/signoff_runs
@@ -57,7 +58,7 @@ ci-early-alwar_rx: alwar_rx-synth
 	$(SIGNOFF) run signoff/alwar_rx.toml --early $(ALWAR_RX_SYNTH) --out $(SO_OUT)/alwar_rx.early
 
 # Run with -k, so that one failure doesn't hide the others.
-ci: ci-models ci-xcheck ci-function-rx_channel ci-function-alwar_rx ci-flow ci-early-rx_channel ci-early-alwar_rx
+ci: ci-models ci-xcheck formal ci-function-rx_channel ci-function-alwar_rx ci-flow ci-early-rx_channel ci-early-alwar_rx
 
 # The whole flow at both levels, the full sign-off runs and the project's own reports. Takes
 # hours. Every part runs to its end, so that one miss does not hide the others.

@@ -97,7 +97,8 @@
       "+test=tables",
       "+test=spi",
       "+test=resets",
-      "+test=long"
+      "+test=long",
+      "+test=start_write"
     ]
   },
   "spec": "doc/spec.rst",

@@ -681,6 +681,16 @@ tagged ``bin_restart``, and every interval after it follows without a gap. A sta
 abandons the interval in progress and begins again at interval 0. A stop ends acquisition at once and
 drops the interval in progress, while a record that is already finished is still gathered and sent.
 
+A start and a map write that changes the kept count can take effect in the same core cycle, when a
+synchronized trigger edge meets the last bit of an SPI map write. The start is then judged on the count
+before the write and accepted, and the write is not refused either, so acquisition runs with the new map.
+With 127 kept positions, slot 127 is never accumulated and each walk hands the gather only 127 slots, so
+the gather completes every record with slots of the next walk, and the slots and tones of later records
+fall out of step. Records keep coming, with intervals skipped and empty word slots (STATUS bits 5 and 22).
+After a stop, the record in progress waits for a walk that never comes and the map stays locked, so a map
+write and a start are both refused (STATUS bits 4 and 3). Only a chip reset recovers. A host must
+therefore write the map with the trigger disabled.
+
 Records use the two buffers in turn, starting with buffer 0 after reset, and after a stop the next
 interval reuses the abandoned buffer. When the gather still holds a buffer at the first frame of the
 interval that needs it, the whole interval is skipped (STATUS bit 5) and the next record carries bit 30

@@ -195,6 +195,14 @@ by as many dropped ones).
    * - ``long``
      - 64-frame intervals with a shift of 6, rotated records
      - INTERVAL, SCALE
+   * - ``start_write``
+     - A trigger edge swept over five core cycles against an SPI map write that clears one keep bit.
+       Earlier edges start and get the write refused, later ones take the write and get the start
+       refused, and exactly one edge meets the write in its cycle and gets both. That start runs with
+       127 kept positions: two records must come with the right header, then after a stop the gather
+       must hang on its record, with the map repair and a new start refused and no record for 30 us.
+       A chip reset recovers, with an exact record after it
+     - start and map write in one cycle
 
 How to run
 ----------
@@ -211,7 +219,7 @@ The benches run under the sign-off tool, which builds them with Verilator (``--b
    signoff run signoff/alwar_rx.toml --only design,bench
 
 A single run can be repeated from its ``.cmd`` file in the tool's output folder. The partition's nine runs
-take about half a second of simulation in all, and the top's seven about 20 s, most of it in the SPI
+take about half a second of simulation in all, and the top's eight about 22 s, most of it in the SPI
 loading of the map (256 entries) and the error terms (512 words of 64 bits) at 10 MHz. The workload also
 prints ``FIGURE acquire_start_ns`` and ``FIGURE acquire_end_ns``, which bound the window of steady
 acquisition for power.
@@ -250,10 +258,11 @@ What is not covered
 Top results
 -----------
 
-The figures below come from ``signoff run signoff/alwar_rx.toml`` with ``--only design,bench``,
-``--only coverage`` and ``--only mutants`` on the RTL of this revision. The random starts were run by
-hand on the bench binary of that bench run, once per run and start. Gate-level runs (``gatesim``) were
-not run.
+The figures below come from ``signoff run signoff/alwar_rx.toml`` with ``--only lock,design,bench -j 2``,
+``--only coverage -j 2`` and ``--only mutants -j 2`` on the RTL of this revision. The random starts
+were run by hand on the bench binary of an earlier bench run, once per run and start, before
+``start_write`` was added, and were not run again with it.
+Gate-level runs (``gatesim``) were not run.
 
 .. list-table::
    :header-rows: 1
@@ -262,13 +271,15 @@ not run.
    * - Check
      - Result
    * - bench
-     - all seven runs pass, 18 to 23 s of simulation in all, depending on the machine's load
+     - all eight runs pass, 21.2 s of simulation in all (``start_write`` 2.0 s)
    * - coverage
-     - 99.0 % of lines (1,469 of 1,484) and 98.4 % of branches (680 of 691)
+     - 99.2 % of lines (1,472 of 1,484) and 98.6 % of branches (681 of 691)
    * - mutants, all
-     - 30 of 30 caught, one proved equivalent by the tool
+     - 30 of 30 caught, one proved equivalent by the tool (a lost reset of ``frame_restart`` in
+       ``lane_pop_control``)
    * - mutants, control
-     - 19 of 20 caught, one proved equivalent by the tool
+     - 20 of 20 caught, one proved equivalent by the tool (a stuck ``busy`` condition in a CORDIC).
+       ``map_walk.sv:69`` is caught by ``start_write``
    * - random starts
      - every run passes from zeros, from all ones and from random states
        (``+verilator+rand+reset+2 +verilator+seed+N``) with N = 1, 2, 3, 5 and 8, 49 runs. ``phases``,
@@ -287,7 +298,7 @@ default arms, which the partition excludes for the same reason. The other two ar
 write step that finds the map unlocked. Lookups run only while acquisition runs and walks only while a
 finished buffer waits, and the map is locked in both cases, so such a step always gets the memory at
 once. What stays uncovered is the saturation in the scaler and in the rotation, the header and status
-waits for a full result FIFO, a start that locks the map during a write, an SPI item that completes
+waits for a full result FIFO, an SPI item that completes
 while the previous access still waits, and the scan-mode paths of the reset synchronizer and the FFT
 input register.
 
@@ -312,6 +323,9 @@ Each check added in this revision was seen to fail on a bad design or input:
   matched no offset).
 - The map read during the map clear failed when it ran at 10 MHz, which leaves it in time (no
   spi_late flag).
+- ``start_write`` failed on a copy of the RTL with the mutant of ``map_walk.sv:69`` (the walk ends only
+  on its 128th kept entry), built by hand with the tool's Verilator command: no record came within
+  120 us of the start that met the map write, since the first walk never ends.
 
 The result port checks failed from random seed 2 on every run before this revision, on toggles of
 ``out_clk`` at 4 ns, before the first reset. They now wait for the first chip reset.
@@ -322,19 +336,13 @@ from zeros. A pop can still go out in the cycle in which ``lane_rst`` rises (3 t
 in ``resets``), because it was decided a cycle earlier. The partition ignores it, and the top clears
 that lane's credit in the same cycle.
 
-One mutant survives.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Mutant
-     - What it changes and why no test catches it
-   * - ``map_walk.sv:69``, the walk ends only on its 128th kept entry
-     - The end-of-map exit matters only to a walk that finds fewer than 128 kept entries. The map is
-       locked while acquisition runs and while a finished buffer waits, so that needs a start that
-       lands in the same cycle as a map write, a trigger edge against the last bit of an SPI write.
-       What the design then does with 127 slots is not specified, so no test asks for it.
+No mutant survives. The one that survived before, ``map_walk.sv:69``, makes the walk end only on its
+128th kept entry, which matters only to a walk over fewer than 128 kept entries. The map is locked while
+acquisition runs and while a finished buffer waits, so that needs a start in the very cycle of a map
+write, a trigger edge against the last bit of an SPI write. ``start_write`` now drives that cycle and
+checks what the design does there (see the interface's section on start, stop and restart). In the
+mutant run the drawn mutant was this line's ``in_flight == 2'd0`` stuck at 0, which has the same effect,
+and ``start_write`` caught it.
 
 Partition results
 -----------------
@@ -383,7 +391,16 @@ run on copies of the RTL with the lane reset bit or the scan clock select no lon
 and the first-cycle pop on the RTL whose lane reset register was cleared by a chip reset.
 
 Three mutants survive. None changes a valid bin or a control output, as a comparison with the unmutated
-design in every cycle of all nine runs from all ones showed.
+design in every cycle of all nine runs from all ones showed. ``tests/formal/`` holds proofs for them, run
+by ``make formal`` (SymbiYosys, with ``tests/formal/formal.mk`` included by the Makefile). Each proof is
+a miter of ``fft256`` and a copy in which ``tests/formal/mutate.py`` has applied the mutant to the one
+instance. Both start in an unknown state with the reset low and equal data, and the inputs are free apart from
+what ``rx_channel`` gives the FFT, which ``tests/formal/fft_miter.sv`` states with the reductions it
+makes. The stage 1 mutant is proved by k-induction to depth 16 in about 1.5 s, and the same branch with
+its condition inverted (``m3_bad``) fails in the base case at step 7, where the restart tag of stage 1
+differs after a restart pop. The other two proofs were not
+decided: ``abc pdr`` ran 400 s on the stage 3 mutant and 15 minutes on the twiddle mutant without a
+result, so they stand in ``make formal-open`` and are not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -402,4 +419,5 @@ design in every cycle of all nine runs from all ones showed.
        tag, with no new frame start at stage 3 in between. No output changes.
    * - ``fft_butterfly.sv:117``, stage 1's primed flag becomes not (primed or first)
      - Stage 1 reads the flag only at position 128. The frame start at position 0 clears it and it then
-       toggles, so it is 1 at every even position, 128 included, as in the design. No output changes.
+       toggles, so it is 1 at every even position, 128 included, as in the design. No output changes,
+       which ``make formal`` proves (case ``m3``).

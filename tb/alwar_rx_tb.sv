@@ -1502,6 +1502,118 @@ module alwar_rx_tb;
     expect_no_record(30, "after the last reset");
   endtask
 
+  // A trigger edge against a map write that drops a kept entry. The write starts so that its last
+  // rising SCLK edge falls midway between two core edges, and the trigger rises midway through the
+  // core cycle that begins delay_cycles core edges after that SCLK edge.
+  localparam int MAP_WRITE_BITS = 40;
+
+  task automatic trigger_against_write(input int position, input int delay_cycles);
+    @(posedge core_clk);
+    #(period_ns * 0.83);
+    fork
+      spi.write(SPACE_MAP, position, 16, {48'd0, map_entries[position] & 16'h7FFF});
+      begin
+        repeat (MAP_WRITE_BITS) @(posedge spi_sclk);
+        repeat (delay_cycles) @(posedge core_clk);
+        #(period_ns * 0.5);
+        pulse_trigger();
+      end
+    join
+  endtask
+
+  localparam int START_FIRST = 0;
+  localparam int START_AND_WRITE = 1;
+  localparam int WRITE_FIRST = 2;
+
+  task automatic run_start_write();
+    logic [3:0]  all;
+    logic [31:0] state;
+    logic [31:0] status;
+    logic [63:0] word;
+    int          position;
+    int          outcome;
+    int          last_outcome;
+    int          meeting;
+    all = 4'hF;
+    power_up();
+    load_map({TOP_CASES, "map.hex"});
+    configure(8, 3, 72, CONTROL_RAW | CONTROL_TRIGGER_ENABLE, all);
+    start_lanes(1.9, 5.2, 0.7, 7.4);
+    #5us;
+    clear_status();
+
+    position = 0;
+    while (!map_entries[position][15])
+      position = position + 1;
+
+    // Early edges start with 128 kept and refuse the write, late ones take the write and refuse the
+    // start, and exactly one edge in between lands in the write's cycle and gets both. Each start is
+    // stopped before its first interval ends.
+    last_outcome = START_FIRST;
+    meeting = -1;
+    for (int delay = 2; delay < 7; delay++) begin
+      trigger_against_write(position, delay);
+      stop_acquisition();
+      reg_read(REG_STATE, state);
+      reg_read(REG_STATUS, status);
+      case ({status[STATUS_START_REFUSED], status[STATUS_MAP_REFUSED], state[24:16]})
+        {2'b01, 9'd128}: outcome = START_FIRST;
+        {2'b00, 9'd127}: outcome = START_AND_WRITE;
+        {2'b10, 9'd127}: outcome = WRITE_FIRST;
+        default: fail($sformatf("trigger %0d cycles after the map write: STATE %h, STATUS %h", delay, state, status));
+      endcase
+      if (outcome < last_outcome || (outcome == START_AND_WRITE && meeting >= 0))
+        fail($sformatf("trigger %0d cycles after the map write: outcome %0d after %0d", delay, outcome, last_outcome));
+      if (outcome == START_AND_WRITE)
+        meeting = delay;
+      last_outcome = outcome;
+      clear_status();
+      if (state[24:16] == 9'd127)
+        spi.write(SPACE_MAP, position, 16, {48'd0, map_entries[position]});
+      #2us;
+    end
+    if (meeting < 0 || last_outcome != WRITE_FIRST)
+      fail("no trigger edge met the map write in its cycle");
+
+    // That edge again, left running with 127 kept positions. Each walk ends after 127 slots, and the
+    // gather completes each record with slots of the next walk, so records keep coming.
+    trigger_against_write(position, meeting);
+    expect_register(REG_STATE, {7'd0, 9'd127, 16'd1}, 32'h01FF_0001, "start against the map write");
+    for (int r = 0; r < 2; r++) begin
+      next_record(120);
+      if (record[0][31:16] !== {8'(expected_count), 4'hF, 3'b110, expected_buffer}
+          || record[RECORD_WORDS - 1][23:16] !== 8'(expected_count))
+        fail($sformatf("record %0d with 127 kept: header %h, status word %h", r, record[0], record[RECORD_WORDS - 1]));
+      skip_record();
+    end
+
+    // After a stop the record in progress waits for a walk that never comes. The map stays locked,
+    // so its repair is refused, a start is refused, and only a chip reset recovers.
+    stop_acquisition();
+    wait_quiet(20);
+    expect_register(REG_STATE, {7'd0, 9'd127, 16'h0006}, 32'h01FF_0007, "stopped with 127 kept");
+    while (receiver.word_queue.size() >= RECORD_WORDS) begin
+      next_record(1);
+      skip_record();
+    end
+    clear_status();
+    spi.write(SPACE_MAP, position, 16, {48'd0, map_entries[position]});
+    spi.read(SPACE_MAP, position, 16, word);
+    if (word[15:0] !== (map_entries[position] & 16'h7FFF))
+      fail($sformatf("map entry %0d reads %h after its repair while the record waits", position, word[15:0]));
+    start_acquisition();
+    expect_status((32'd1 << STATUS_MAP_REFUSED) | (32'd1 << STATUS_START_REFUSED),
+                  (32'd1 << STATUS_MAP_REFUSED) | (32'd1 << STATUS_START_REFUSED), "repair and start after the stop");
+    expect_no_record(30, "after the stop with 127 kept");
+    expect_register(REG_STATE, {7'd0, 9'd127, 16'h0006}, 32'h01FF_0007, "waiting record");
+
+    chip_reset(RESET_CYCLES, 0.3);
+    restart_after_reset();
+    stop_acquisition();
+    drain(KNOWN, all);
+    expect_status(32'd0, 32'h007F_FFFF, "after the chip reset");
+  endtask
+
   task automatic run_long();
     logic [3:0] all;
     all = 4'hF;
@@ -1554,6 +1666,7 @@ module alwar_rx_tb;
       "spi":      run_spi();
       "resets":   run_resets();
       "long":     run_long();
+      "start_write": run_start_write();
       default:    fail({"unknown test ", test});
     endcase
     finish_run();

@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Write a mutated copy of the FFT for the equivalence proofs.
+
+The copy is fft256_mutant, in which one instance uses a mutated copy of its
+module (NAME_mutant). Every other instance keeps the RTL module, so the proof
+compares the RTL with a design that differs in that one place only.
+"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+TWIDDLE_OWN_FLOP = """
+  always_ff @(posedge clk) begin
+    out_index <= index_2_q;
+  end
+
+endmodule
+"""
+
+TWIDDLE_HOLD_FLOP = """
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      out_index <= index_2_q;
+    end
+  end
+
+endmodule
+"""
+
+# case: (module, instance, [(text, replacement), ...])
+CASES = {
+    # twiddle_multiply.sv:99, out_index loses its reset and loads on every step
+    "m1": ("twiddle_multiply", "u_twiddle1", [
+        ("      out_index <= '0;\n", ""),
+        ("      out_index <= index_2_q;\n", ""),
+        ("\nendmodule\n", TWIDDLE_OWN_FLOP),
+    ]),
+    # the same register holds its old position through a reset
+    "m1_bad": ("twiddle_multiply", "u_twiddle1", [
+        ("      out_index <= '0;\n", ""),
+        ("      out_index <= index_2_q;\n", ""),
+        ("\nendmodule\n", TWIDDLE_HOLD_FLOP),
+    ]),
+    # stage 3 mixes up the block halves, which only the bin values show
+    "m1_data_bad": ("fft_butterfly", "u_stage3", [
+        ("assign second = index_wide[HALF_BIT];", "assign second = ~index_wide[HALF_BIT];"),
+    ]),
+    # fft_butterfly.sv:104, the position test of first_out stuck at 1
+    "m2": ("fft_butterfly", "u_stage3", [
+        ("assign first_out = primed && (in_index == 8'(DELAY));",
+         "assign first_out = primed && 1'b1;"),
+    ]),
+    # the same test stuck at 0
+    "m2_bad": ("fft_butterfly", "u_stage3", [
+        ("assign first_out = primed && (in_index == 8'(DELAY));",
+         "assign first_out = primed && 1'b0;"),
+    ]),
+    # fft_butterfly.sv:117, the next value of primed inverted
+    "m3": ("fft_butterfly", "u_stage1", [
+        ("      if (in_first) begin\n        primed <= 1'b1;\n",
+         "      primed <= ~(in_first ? 1'b1 : primed);\n      if (in_first) begin\n"),
+    ]),
+    # the condition of the same branch inverted
+    "m3_bad": ("fft_butterfly", "u_stage1", [
+        ("      if (in_first) begin\n        primed <= 1'b1;\n",
+         "      if (!in_first) begin\n        primed <= 1'b1;\n"),
+    ]),
+}
+
+
+def rename_module(text, old, new):
+    text, count = re.subn(rf"^module {old}\b", f"module {new}", text, flags=re.M)
+    if count != 1:
+        sys.exit(f"mutate: module {old} not found once")
+    return text
+
+
+def replace_once(text, old, new, where):
+    count = text.count(old)
+    if count != 1:
+        sys.exit(f"mutate: {where}: {old!r} found {count} times, expected once")
+    return text.replace(old, new)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", choices=sorted(CASES))
+    parser.add_argument("output", type=pathlib.Path)
+    args = parser.parse_args()
+
+    module, instance, edits = CASES[args.case]
+
+    mutated = (ROOT / "rtl" / f"{module}.sv").read_text()
+    mutated = rename_module(mutated, module, f"{module}_mutant")
+    for old, new in edits:
+        mutated = replace_once(mutated, old, new, f"{module}.sv")
+
+    fft = (ROOT / "rtl" / "fft256.sv").read_text()
+    fft = rename_module(fft, "fft256", "fft256_mutant")
+    fft, count = re.subn(rf"^(\s*){module}(\s+#\([^;]*?\)\s+{instance}\s*\()",
+                         rf"\g<1>{module}_mutant\g<2>", fft, flags=re.M | re.S)
+    if count != 1:
+        sys.exit(f"mutate: instance {instance} of {module} not found once in fft256.sv")
+
+    args.output.parent.mkdir(parents=True, exist_ok=True)
+    args.output.write_text(
+        f"// Written by tests/formal/mutate.py, case {args.case}\n\n" + fft + "\n" + mutated)
+
+
+if __name__ == "__main__":
+    main()
