@@ -722,7 +722,7 @@ Resets
 While a lane is in reset, ``lane_ready`` and ``bin_valid`` are 0 and ``lane_pop`` is ignored. At the
 partition pins exactly, a ``lane_pop`` in cycle *c* is ignored when ``lane_rst`` is high in cycle *c* or
 *c* - 1, and ``fifo_ovf`` reads 0 one cycle after ``lane_rst`` is seen. The first ``lane_ready`` after a
-release comes about three lane clock cycles plus ten core cycles later (105 to 113 ns in the partition
+release comes about three lane clock cycles plus ten core cycles later (97.5 to 112.5 ns in the partition
 testbench, through the reset handshake of the specification's section on resets), and with its lane
 clock stopped the lane stays quiet. After the reset, the lane announces samples again and the top joins it at
 its first ``lane_ready`` with its bins masked. On the first pop of the next interval's first frame it

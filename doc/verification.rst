@@ -57,7 +57,15 @@ Checks that hold in every run:
 - after every reset but the first of a run, the first sample in the FIFO is not older than the one
   carried by the second lane clock edge after the core side can first have seen the lane side in reset
   (one core edge after the release of a chip reset is sampled, two after that of a lane reset). This is
-  the reset handshake of the interface.
+  the reset handshake of the interface;
+- after every release with the lane clock running through the reset and scan mode off, the first
+  ``lane_ready`` comes no earlier than the handshake allows, counted in clock edges from the release at
+  the pins. That is one lane edge for the lane clock to be seen running, two core edges of its
+  synchronizer, two lane edges of the lane reset synchronizer and the lane edge that writes the first
+  sample, then two core edges of the write pointer's synchronizer and the ``lane_ready`` flop. Only one
+  lane edge is counted for the toggle because the specification lets the first of its two changes come
+  from the synchronizer's reset value. At the nominal lane clock the pulse must also come within 113 ns
+  of the release, as the interface gives.
 
 Bins between a restart pop and its tagged frame are not checked, since the interface leaves them undefined.
 The first reset of a run is left out of the handshake check because, from a random start, the handshake
@@ -82,8 +90,10 @@ release the lane side after one lane clock edge instead of two. Silicon clears i
    * - ``lane_reset``
      - A lane reset in mid-traffic, then eight resets of the minimum length (one cycle) after random
        traffic with random restarts, each started 0 to 7 cycles after a ``lane_ready``, so that every cycle
-       of a FIFO transfer is hit. Frames must be exact from the first one after each reset
-     - reset requirements
+       of a FIFO transfer is hit. Then four more with the lane clock at 100 ns, each ending zero to three
+       core cycles after a lane edge, and one at the nominal clock again. Frames must be exact from the
+       first one after each reset
+     - reset requirements, reset handshake
    * - ``chip_reset``
      - The same with ``core_rst_n`` at its minimum of two cycles, asserted at eight points within the
        cycle, every other one together with ``lane_rst``
@@ -359,9 +369,9 @@ bench run), once per run and start.
    * - Check
      - Result
    * - bench
-     - all nine runs pass, under half a second of simulation in all
+     - all nine runs pass, 0.47 s of RTL simulation in all
    * - coverage
-     - 100 % of lines (235 of 235) and of branches (129 of 129)
+     - 100 % of lines (248 of 248) and of branches (135 of 135)
    * - mutants, all
      - 29 of 30 caught, one set aside by the tool (an inverted address bit of a delay memory)
    * - mutants, control
@@ -390,6 +400,20 @@ open, the handshake check on the mutant that releases the lane side without the 
 run on copies of the RTL with the lane reset bit or the scan clock select no longer under ``scan_mode``,
 and the first-cycle pop on the RTL whose lane reset register was cleared by a chip reset.
 
+The check of the first ``lane_ready`` after a release was seen to fail both ways. The three mutants of
+the reset handshake in the table below fail its floor, and a copy of the RTL that waits for three lane
+clock toggles instead of two fails its upper limit in every run with a judged release ("first lane_ready
+120.0 ns after the release, later than 113.0 ns"). At the nominal lane clock the design gives 97.5 to
+105 ns in ``lane_reset``. A sweep of the lane clock's phase in 0.25 ns steps in a scratch copy of the
+bench gave 97.5 ns for releases up to 2.25 ns after a lane clock edge, 112.5 ns for a release that meets
+a lane clock edge exactly, and 105 ns otherwise. The interface's lower end of 105 ns therefore does not
+hold at every phase, and the bench does not check it. The floor counted in edges is what catches a
+shortened handshake. At 10 ns it leaves the design 30 ns or more of margin, since the documents do not
+fix the core flops between the synchronizers, and the three mutants still pass it there. With a slow
+lane clock the lane edges dominate, and at 100 ns the design comes 97.5 ns or more above the floor
+while each mutant comes before the floor's lane edges have passed. That is why ``lane_reset`` ends with
+four releases at a lane clock of 100 ns.
+
 Three mutants survive. None changes a valid bin or a control output, as a comparison with the unmutated
 design in every cycle of all nine runs from all ones showed. ``tests/formal/`` holds proofs for them, run
 by ``make formal`` (SymbiYosys, with ``tests/formal/formal.mk`` included by the Makefile). Each proof is
@@ -402,12 +426,17 @@ differs after a restart pop. The other two proofs were not
 decided: ``abc pdr`` ran 400 s on the stage 3 mutant and 15 minutes on the twiddle mutant without a
 result, so they stand in ``make formal-open`` and are not part of CI.
 
+The last three rows of the table survived the full sign-off run and are now caught by ``lane_reset``.
+The ``--only mutants`` run drew the same three (numbers 10, 23 and 98) and showed them caught there, and
+each was also applied by hand to a copy of the RTL and run through all nine runs of the bench built with
+the tool's Verilator command. Only ``lane_reset`` fails on each copy, and the other eight runs pass.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - Mutant
-     - What it changes and why no test catches it
+     - What it changes, and why no test catches it or which run does
    * - ``twiddle_multiply.sv:99``, position register of the first twiddle multiplier never reset
      - While a reset is held the FFT clock gate opens, and stage 3 steps its reset-less data once with
        the stale position before the register reloads 0 from the reset stage ahead of it. Only
@@ -421,3 +450,20 @@ result, so they stand in ``make formal-open`` and are not part of CI.
      - Stage 1 reads the flag only at position 128. The frame start at position 0 clears it and it then
        toggles, so it is 1 at every even position, 128 included, as in the design. No output changes,
        which ``make formal`` proves (case ``m3``).
+   * - ``reset_sync.sv:23``, ``scan_mode`` of ``u_capture_reset_sync`` stuck at 1
+     - The lane side leaves reset as soon as the core side releases it, without the two lane clock edges
+       of its synchronizer. At the nominal lane clock the first ``lane_ready`` comes 90 or 97.5 ns after
+       the release, inside what the design gives at other phases. Caught by ``lane_reset`` with the
+       100 ns lane clock: "first lane_ready 300.0 ns after the release, before the lane
+       edges of the handshake (lane clock 100.0 ns)", in the tool's mutant run and on the hand-made copy.
+   * - ``reset_sync.sv:23``, ``scan_mode`` of ``u_capture_reset_sync`` inverted
+     - In functional mode the same bypass as the row above, and in scan mode the lane side is released
+       through the synchronizer on ``core_clk``, and the ``scan`` run passes on it. Caught by
+       ``lane_reset`` with the same message, in the tool's mutant run and on the hand-made copy.
+   * - ``rx_channel.sv:119``, the lane clock change test of ``lane_changes_q`` inverted
+     - The count of lane clock changes advances in cycles without a change, so it reaches two within two
+       core cycles of the release and the handshake no longer waits for the lane clock. The first
+       ``lane_ready`` comes 82.5 or 90 ns after the release at the nominal clock. Caught by ``lane_reset``
+       with the 100 ns lane clock: "first lane_ready 307.5 ns after the release,
+       before the lane edges of the handshake (lane clock 100.0 ns)", in the tool's mutant run and on the
+       hand-made copy.

@@ -354,8 +354,8 @@ module rx_channel_tb;
         offset_base = mod256(frame_offset - align_pop);
       if (table_offsets > 1 && first_sample_min >= 0 && reset_count > 1 &&
           mod256(frame_offset - first_sample_min) > 8)
-        fail($sformatf({"first sample after the reset is waveform sample %0d, before sample %0d, so the lane ",
-                        "side left reset before the core side had seen it there"}, frame_offset, first_sample_min));
+        fail($sformatf("first sample after the reset is waveform sample %0d, before sample %0d, so the lane side left reset before the core side had seen it there",
+                       frame_offset, first_sample_min));
       first_sample_min = -1;
     end
     frames_checked = frames_checked + 1;
@@ -433,6 +433,113 @@ module rx_channel_tb;
       fail($sformatf("bin outputs changed with no pop two cycles earlier (bin_pos %0d to %0d, bin_data %h to %h)",
                      bin_last[39:32], bin_pos, bin_last[31:0], bin_data));
     bin_last = bin_now;
+  end
+
+  // First lane_ready after a release
+  // The floor counts the handshake's edges from the release at the pins. Only one lane edge is counted
+  // for the lane clock toggle, since the first of its two changes may come from the synchronizer's reset
+  // value. Releases are judged only with the lane clock running through the reset and scan mode off.
+  localparam real READY_LATEST_NS = 113.0;
+
+  realtime release_lane_edges [$];
+  realtime release_core_edges [$];
+  bit      release_held = 1'b1;
+  bit      release_lane_ran = 1'b0;
+  bit      ready_pending = 1'b0;
+  int      releases_judged = 0;
+  int      slow_releases_judged = 0;
+  real     ready_min_ns = 1.0e9;
+  real     ready_max_ns = 0.0;
+
+  always @(posedge adc_clk)
+    if (ready_pending)
+      release_lane_edges.push_back($realtime);
+
+  function automatic realtime lane_edge_after(input realtime after, input int count);
+    foreach (release_lane_edges[i])
+      if (release_lane_edges[i] > after) begin
+        count = count - 1;
+        if (count == 0)
+          return release_lane_edges[i];
+      end
+    return -1.0;
+  endfunction
+
+  function automatic realtime core_edge_after(input realtime after, input int count);
+    foreach (release_core_edges[i])
+      if (release_core_edges[i] > after) begin
+        count = count - 1;
+        if (count == 0)
+          return release_core_edges[i];
+      end
+    return -1.0;
+  endfunction
+
+  function automatic realtime ready_floor(input realtime release_time);
+    realtime t;
+    t = lane_edge_after(release_time, 1);
+    if (t >= 0.0)
+      t = core_edge_after(t, 2);
+    if (t >= 0.0)
+      t = lane_edge_after(t, 3);
+    if (t >= 0.0)
+      t = core_edge_after(t, 3);
+    return t;
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit held;
+    held = core_rst_n !== 1'b1 || (lane_rst === 1'b1 && scan_mode !== 1'b1);
+    if (!lane.running || scan_mode === 1'b1) begin
+      release_lane_ran = 1'b0;
+      ready_pending = 1'b0;
+    end
+
+    if (held) begin
+      if (!release_held)
+        release_lane_ran = lane.running && scan_mode !== 1'b1;
+      ready_pending = 1'b0;
+      release_core_edges.delete();
+      release_core_edges.push_back($realtime);
+    end else if (release_held) begin
+      // the pins changed at the previous edge
+      ready_pending = release_lane_ran;
+      release_lane_edges.delete();
+      release_core_edges.push_back($realtime);
+    end else if (ready_pending) begin
+      if (lane_ready === 1'b1) begin
+        realtime release_time;
+        realtime rise_time;
+        realtime floor_time;
+        real     latency;
+        release_time = release_core_edges[0];
+        rise_time = release_core_edges[$];
+        floor_time = ready_floor(release_time);
+        latency = rise_time - release_time;
+        if (floor_time < 0.0)
+          fail($sformatf("first lane_ready %0.1f ns after the release, before the lane edges of the handshake (lane clock %0.1f ns)",
+                         latency, lane.period_ns));
+        else if (rise_time < floor_time)
+          fail($sformatf("first lane_ready %0.1f ns after the release, %0.1f ns at the earliest (lane clock %0.1f ns)",
+                         latency, floor_time - release_time, lane.period_ns));
+        if (lane.period_ns == 10.0) begin
+          if (latency > READY_LATEST_NS)
+            fail($sformatf("first lane_ready %0.1f ns after the release, later than %0.1f ns", latency,
+                           READY_LATEST_NS));
+          if (latency < ready_min_ns)
+            ready_min_ns = latency;
+          if (latency > ready_max_ns)
+            ready_max_ns = latency;
+        end else begin
+          slow_releases_judged = slow_releases_judged + 1;
+        end
+        releases_judged = releases_judged + 1;
+        ready_pending = 1'b0;
+      end else begin
+        release_core_edges.push_back($realtime);
+      end
+    end
+    release_held = held;
   end
 
   // Nothing is announced or output while a reset is held. The input flop on lane_rst delays its effect by
@@ -555,6 +662,31 @@ module rx_channel_tb;
       wait_reset_done();
       wait_frames(2, 4 * FRAME_CYCLES);
     end
+
+    // lane clock at a tenth of its rate
+    // Lane edges then outweigh core edges in the handshake, so one it skips shows in the first
+    // lane_ready. Each reset ends just after a lane edge, which keeps the next one far off.
+    lane.period_ns = 100.0;
+    cycles(100);
+    for (int delay = 0; delay < 4; delay++) begin
+      @(posedge adc_clk);
+      cycles(delay);
+      lane_reset(LANE_RESET_CYCLES);
+      wait_reset_done();
+      wait_lane_ready();
+      cycles($urandom_range(100, 300));
+    end
+    wait_frames(1, 40 * FRAME_CYCLES);
+    if (slow_releases_judged < 4)
+      fail($sformatf("%0d releases judged with the slow lane clock, 4 expected", slow_releases_judged));
+
+    lane.period_ns = 10.0;
+    cycles(20);
+    lane_reset(LANE_RESET_CYCLES + 2);
+    wait_reset_done();
+    wait_frames(2, 4 * FRAME_CYCLES);
+    $display("rx_channel lane_reset: %0d releases judged, first lane_ready %0.1f to %0.1f ns at the nominal lane clock",
+             releases_judged, ready_min_ns, ready_max_ns);
   endtask
 
   task automatic run_chip_reset();
