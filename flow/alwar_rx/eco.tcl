@@ -1,6 +1,6 @@
 # Timing ECO on the routed top
-# Runs once a mode. Each pass routes its own changes; the shift pass hands its database on, and the
-# func pass writes 6_1_fill.odb for the final report and GDS.
+# Runs once a mode. The first pass (shift) legalizes its changes and hands an unrouted database on;
+# the second (func) routes both passes' changes and writes 6_1_fill.odb for the final report and GDS.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -118,6 +118,22 @@ remove_fillers
 set before [cell_state]
 global_route -start_incremental
 
+# Nets that an earlier pass changed have no wires and may have no guides, so each is reconnected,
+# which puts it on the incremental router's list. Pad nets join their bond pads without a wire.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  if {[llength [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isPad] ? 1 : [continue]}}]]} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr unrouted
+}
+puts "eco: $unrouted nets without wires taken up again"
 
 if {$mode eq "shift"} {
   # Clock pins over the slew limit
@@ -297,42 +313,23 @@ foreach name [lsort -unique $changed] {
   incr cleared
 }
 puts "eco: [llength [lsort -unique $changed]] nets changed, wires of $cleared removed"
-# Nets that an earlier pass changed have no wires and may have no guides, so each is reconnected,
-# which puts it on the incremental router's list. Pad nets join their bond pads without a wire.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} {
-    continue
-  }
-  if {[llength [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isPad] ? 1 : [continue]}}]]} {
-    continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
-  incr unrouted
-}
-puts "eco: $unrouted nets without wires taken up again"
-
 global_route -end_incremental
-
-# Each pass routes its own changes, since repair_timing on nets without wires stops the
-# incremental router (GRT-0703).
-route_changes
-
-# A hold cell's small gate on a rerouted net can break the antenna rules again.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp
-  route_changes
-  incr rounds
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 if {$mode ne "func"} {
   write_db $::env(ECO_TARGET)
 } else {
+  route_changes
+
+  # A hold cell's small gate on a rerouted net can break the antenna rules again.
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp
+    route_changes
+    incr rounds
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log

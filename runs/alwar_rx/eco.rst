@@ -1,0 +1,96 @@
+alwar_rx: timing ECO on the routed top
+======================================
+
+flow/alwar_rx/eco.tcl mends a routed top with the parasitics and reports of a sign-off run on that
+same layout, and ``make alwar_rx-eco`` (flow/alwar_rx/eco.mk) runs it. The script runs once a mode,
+because the resizer of this OpenROAD crashes when a second mode is added to a session that already
+has its corners (setLayerRC and estimateGlobalRouteRC index past their tables), and timed no
+functional paths once both modes were loaded.
+
+- The shift pass reads the routed database and sign-off's parasitics at slow, typical and fast,
+  buffers register clock pins that sign-off measured over 145 ps at the typical corner, mends
+  the capacitance and slew misses listed in sign-off's slow reports, repairs shift-mode hold, and
+  writes 6_0_eco_shift.odb without routing it.
+- The functional pass repairs setup and functional hold, routes the changes of both passes and
+  writes 6_1_fill.odb, from which the flow's final report, the GDS merge, the seal ring and the
+  metal fill follow, so 6_chip.gds is current.
+
+Both passes lock the cells they did not touch during legalization and clear the wires of every net
+whose cells were added, moved, resized or removed. Each pass routes its own changes, because
+repair_timing on nets that an earlier pass left without wires stops the incremental router
+(GRT-0703). The result pins
+are cut in the functional session, as in the flow, since with several corners out_clk takes the
+fast latency against slow data. With that cut the session read exactly sign-off's figures
+on top-route-2: setup -1.614 ns and TNS -219.795 ns at slow, hold -0.121 ns at fast, and
+shift-mode setup +3.592 ns.
+
+Round 1 on top-route-2
+----------------------
+
+Source: a copy of the second route in build/eco_top, with sign-off's parasitics and reports from
+build/signoff_runs/top_route2. The figures below are the ECO session's own. They use sign-off's
+parasitics, but the new nets have no wires in them. Sign-off has not judged this round.
+
+=====================  ==================  ==================
+Item                   before (sign-off)   after (ECO session)
+=====================  ==================  ==================
+func setup, slow       -1.614 ns, 362 ep.  -0.338 ns, 2 ep.
+func setup TNS         -219.8 ns           -0.45 ns
+func hold, fast        -0.121 ns           +0.050 ns
+shift hold, fast       -0.121 ns           +0.050 ns
+capacitance, slow      60 pins             not timed
+slew, slow             41 pins             not timed
+clock slew, typ        214 ps, 1 pin       not timed
+=====================  ==================  ==================
+
+The shift pass buffered two clock pins (head_data[85] and bank3 read_data[20]), put a buffer at 44
+memory read data pins, sized up 17 buffers and inverters (place18816 from buf_1 to buf_8 among
+them), put a buffer behind 10 other drivers, and inserted 151 hold buffers::
+
+   eco: place18816/X from buf_1 to buf_8
+   eco: buffer at u_accumulator.u_bank3.u_sram.u_sram/A_DOUT[51]
+   [INFO RSZ-0032] Inserted 151 hold buffers.
+
+The functional pass started from -1.614 ns on the old parasitics (TNS -131.5 ns after the first
+pass's changes) and ended at -0.338 ns by 129 resizes and 44 pin swaps. Then it added 7 more hold buffers::
+
+   final |  0 | 129 | 0 | 0 | 44 | +0.0% | -0.338 | -0.1 | -0.5 | 2 | u_accumulator.u_bank3.read_data\[34\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The resizer inserted no buffer: every try ended in RSZ-0075 (makeBufferedNet failed). That is
+because the session has no estimate source for new nets (EST-0027). What remains are the memory
+read data paths into registers placed far from the memory (bank3 read_data[34], [27]). They need
+a buffer at the memory pin or the register moved near it, not more sizing.
+
+The first attempt routed the changes in four iterations (4,268, 592, 473, 34, then 0 violations).
+It then stopped, because the tee'd detailed_route got the report path unsubstituted (ODB-0269),
+so no database was written. The script now builds that command as a list. A second attempt put
+placement estimates ahead of the parasitics to let the resizer buffer. Setup repair then stopped at
+once with EST-0104 (inconsistent parasitics state), so that line was taken out again. The
+third attempt, with the script as it stands (each pass routing its own changes), was still
+running when this record was written, so round 1 has no sign-off run yet.
+
+Legalization moved one memory buffer 137 um from its pin (eco_memory46, A_DOUT[51]). The rest
+landed 25 to 55 um away. The largest move in the shift pass was 221 um.
+
+Commands::
+
+   mkdir -p build/eco_top && cp -a build/top_route2_snapshot/. build/eco_top/
+   make alwar_rx-eco NUM_CORES=4 ALWAR_RX_WORK=$PWD/build/eco_top \
+     RX_CHANNEL_VIEWS=$PWD/build/top_route2_snapshot/partition_views_route1 \
+     ALWAR_RX_ECO_PARASITICS=build/signoff_runs/top_route2/parasitics
+   signoff run signoff/alwar_rx.toml --only timing,placement,macros,routing,antenna,structure \
+     -D top=build/eco_top/results/ihp-sg13g2/alwar_rx/base \
+     -D views=build/top_route2_snapshot/partition_views_route1 -j 2 --out build/signoff_runs/eco_top_1
+
+A second round starts from a copy of the round's 6_final.odb with ``ALWAR_RX_ECO_SOURCE`` set to
+it and ``ALWAR_RX_ECO_PARASITICS`` set to that round's sign-off run.
+
+Not checked
+-----------
+
+No sign-off run has judged an ECO database yet, so none of the electrical, clock slew, antenna or
+router figures after the ECO are known. The typical corner is timed in the ECO session, but its
+hold figure was not reported separately. The ECO session times new nets without wires, so its
+hold margin of 0.05 ns is all that covers their real wires. The DRT-1231 retry in the routing
+step has never been triggered, so it is untested.
