@@ -206,3 +206,25 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 0 (router), decks not judged, LVS fails
      - 765,688
      - alwar_rx/route.rst
+   * - top-place-4
+     - alwar_rx
+     - a2c8d35
+     - placement with bank logic moved to its memories (abandoned)
+     - -3.461
+     - -
+     - -
+     - -
+     - -
+     - -
+     - alwar_rx/route3.rst
+   * - top-flow-3
+     - alwar_rx
+     - a2c8d35, flow 4ca7f88, partition views of rx-eco-4
+     - route, chip GDS, sign-off without drc and lvs
+     - -1.817
+     - -134
+     - -0.599 (shift, slow)
+     - 0
+     - 0 (router), decks not run
+     - 770,490
+     - alwar_rx/route3.rst

@@ -94,3 +94,23 @@ router figures after the ECO are known. The typical corner is timed in the ECO s
 hold figure was not reported separately. The ECO session times new nets without wires, so its
 hold margin of 0.05 ns is all that covers their real wires. The DRT-1231 retry in the routing
 step has never been triggered, so it is untested.
+
+Round on top-route-3
+--------------------
+
+On the third route the round started from macro_clearance.tcl's database (6_0_clear.odb, the
+memory halos cleared and routed to no violation) with the parasitics of top_layout5. Two earlier
+tries on it stopped: one with the nets left without wires by the clearance taken up at the start
+of the shift pass (EST-0104 at the first insert_buffer), one with each pass routing its own
+changes, where the functional pass's repair stopped on a net the shift pass had rerouted (RSZ-0074,
+"found route to 1 pins, expected 5"). The clearance step now routes its own nets, and the script is
+back in the shape above. The ECO session's figures::
+
+   shift pass, before:   worst slack max 3.597, min -0.599
+   shift pass, after:    min +0.052 (91 hold buffers)
+   func pass, before:    worst slack max -1.817, min -0.186
+   func pass, after:     final | 0 | 188 | 0 | 1 | 57 | -0.582 | -6.6 | u_result_fifo.g_entry[11].u_gate.u_cell/GATE
+                         hold +0.052 (16 hold buffers)
+
+Detailed routing of the changes converged to no violation, and two antenna rounds left none. Sign-off
+has not judged this database: the session ran out before a full run.

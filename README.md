@@ -17,11 +17,15 @@ and the error-term memories.
 
 ## Status
 
-The design is not signed off. Both levels have been routed to GDS. The partition's full `signoff run`
-ends in SIGNOFF PASS (rx-eco-4); the top's first pass misses setup, hold, electrical and LVS limits and
-is built on views of an older partition. Figures below name their run (runs/README.rst);
-partition figures come from RTL a2c8d35 with the flow of commit 9704abe, top figures from the flow
-of commit 885a0ed on RTL a2c8d35 with partition views of the run rx-route-1.
+The design is not signed off. The partition's full `signoff run` ends in SIGNOFF PASS (rx-eco-4), and
+a clean clone rebuilds its signed-off database byte for byte (`make rx_channel-abstract`, the flow and
+its two closing ECO rounds, 48 minutes at 4 threads). The top's third route (top-route-3, flow of
+commit 4ca7f88 on the partition's signed-off views) went through every check but drc and lvs
+(top-flow-3) and misses setup, hold, electrical, clock slew and IR limits, every miss a row in
+signoff/pending. Its closing ECO round (`make alwar_rx-closed`) has been built (6_final.odb and
+6_chip.gds) but not judged by sign-off. Figures name their run (runs/README.rst); partition figures
+come from RTL a2c8d35 with the flow of commit 9704abe, top figures from RTL a2c8d35 with the flow of
+commit 4ca7f88.
 
 RTL freeze is declared at commit a2c8d35. From here an RTL change needs a reason from a report, a
 review or a failing test, recorded in runs/.
@@ -33,60 +37,45 @@ Closed:
 - Bit-exact models of the partition, the accumulation and the gather (model/), which write the cases in
   tests/cases/.
 - Full-size RTL of both levels, all 15 memories, pads, clock gates, synchronizers and scan ports.
-  The partition's lane side is reset through a handshake that also works from any start state with
-  the lane clock stopped.
-- Testbenches of both levels (9 partition runs, 7 top runs). Both pass from zeros, all ones and
-  random start states. Coverage is 100% of lines and branches at the partition and 99.0% of lines
-  and 98.4% of branches at the top. Mutants: partition 29 of 30 and 18 of 20, top 30 of 30 and 19 of
-  20. All run in CI.
-- Partition (rx-eco-4): routed with GDS, `signoff run signoff/rx_channel.toml --record` in full ends
-  in SIGNOFF PASS, with 28 checks passed and frozen, rebuilt, levels, goals and faults having nothing
-  to judge. Setup +0.292 ns at slow, hold +0.031 ns at fast in both modes, 0 DRC, LVS clean, IR drop
-  0.12%, 54.8 mW. Its figures are in runs/signoff.csv.
-- Top (top-route-2): clock trunk and balanced tree, routing without overflow or router violations,
-  seal ring and fill, the partition GDS merged (6_chip.gds).
-- The project's own reports (scripts/reports, `make reports`): scan shift through every chain with
-  the lane reset sources held (R12), flat timing, lane capture, core_clk insertion and skew, result pin
-  spread, floorplan figures, each rejecting its bad inputs (`make reports-selftest`).
-- CI (`make ci`), 836 s on a clean clone of 02f9643 with an empty HOME.
+- Testbenches: 9 partition runs and 8 top runs, from zeros, all ones and random starts. Coverage
+  100% of lines and branches at the partition, 99.2% of lines and 98.6% of branches at the top.
+  Mutants in CI at both levels. The top's new run start_write catches map_walk.sv:69, and the
+  partition's lane_reset run now catches reset_sync.sv:23 (two mutants) and rx_channel.sv:119 by the
+  time of the first lane_ready after a release. The interface now gives the outcome of a start that
+  meets a map write.
+- One survivor (fft_butterfly.sv:117) is proved equivalent by SymbiYosys (`make formal`, in CI, with a
+  mutation that must fail).
+- Partition (rx-eco-4): SIGNOFF PASS in full with --record, 0 DRC, LVS clean, IR drop 0.12%, 54.8 mW.
+- Top, top-flow-3: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+  crossings, placement, macros, grid, antenna, power, corners, parasitics, sdc, constrained and
+  exceptions pass. equiv and rtl pass since the partitions' scan_in pins are held in the functional
+  comparison (no partition reads them with scan_en low), so their two 'tool:' rows are gone.
+- The project's own reports (scripts/reports, `make reports`), each rejecting its bad inputs.
+- CI (`make ci`): 621 s on a clean clone of 4ca7f88 with an empty HOME.
 
 Open:
 
-- Top sign-off (top-route-2, `--only` without the decks, then a full run stopped in its DRC for
-  want of memory): setup -1.614 ns at slow on 362 endpoints (bank update add with 0.59 pF wires,
-  result FIFO write enables), hold -0.121 ns at fast on scan links between result FIFO entries, 60
-  pins over capacitance, one clock pin at 214 ps against 150, LVS faults where Metal1 rails of every
-  23rd row cross the top's memories (the rail cut in flow/alwar_rx/pre_route.tcl now covers the
-  memories, but no layout has been built with it), DRC not judged. It passes lock, design, bench,
-  coverage, size, placement, macros, grid, antenna, power (61.5 mW), ir (1.08%), structure,
-  crossings, corners, parasitics, sdc, constrained and exceptions. Every miss is a row in
-  signoff/pending. The next steps are an ECO round on the routed top and placing the bank adders at
-  their memories.
-- Two top items are faults of the sign-off command and stand in signoff/pending as 'tool:' rows:
-  the routing check counts the kit's bond pads (TopMetal2 only) as signal routing above TopMetal1,
-  where the flow's wire length per layer (0 um of signal wire on TopMetal2) stands in; and equiv and
-  rtl see the partitions' scan_in pins fed by the top's lockup latches, which `[[inserted]]` cannot
-  name, where the scan shift simulation through all eight chains stands in.
-- The top is built on views of the partition's first route (older RTL). Rebuilding it on the
-  partition's final views (`make alwar_rx-final` without the view override) has not been run.
-- The partition's final database comes from three scripted ECO rounds (runs/rx_channel/eco.rst), each
-  fed with the parasitics of a sign-off run, and `make signoff` does not yet chain them. A fresh flow
-  run without them misses functional setup by 9 ps (the shift-mode hold pass's delay cell behind each
-  lane input) and one read data pin's load (74 fF against 64).
-- scripts/stage.py (a stage is redone only when the content of its inputs changes) is written and
-  was seen to fail on bad inputs, but the level rules do not call it yet.
-- `record`: runs/signoff.csv holds the partition's figures; the top has no row yet.
-- Flat core_clk skew over both levels 1.075 ns at slow against 0.7 ns, and flat top setup and hold
-  (on the top of 05:56 with rx-route-1 partitions, runs/reports/first_reports.rst); the channel
-  between the partitions measures 40.32 um against 40 um. The partition's own reports all pass on
-  its final database (runs/reports/rx_eco4_summary.txt): flat setup +0.234 ns, hold +0.002 ns.
-- Static IR drop per rail: the partition reads 0.12% (VDD 0.118%, VSS 0.122%, report script on its
-  sign-off run), the top 1.08% by sign-off (top-route-2), both within their shares. The report script
-  has not been run on the top's figures.
-- Mutant survivors: twiddle_multiply.sv:99 (changes bin_data only while bin_valid is low, which the
-  interface leaves undefined), fft_butterfly.sv:104 and :117 (no output differed in any cycle,
-  argued in doc/verification.rst, not proved), map_walk.sv:69 (reachable only by a start in the same
-  cycle as a map write, whose outcome the interface does not give).
+- Top timing (top-flow-3): setup -1.817 ns at slow on 278 endpoints (bank update add, result FIFO
+  gate enables), hold down to -0.599 ns (shift, scan_in[3] into the SPI synchronizer) and -0.234 ns
+  (func slow, lane_pop into u_chan1), recovery -0.092 ns, 60 pins over slew and 28 over capacitance,
+  one clock pin at 242 ps against 150. The ECO round's own session, on sign-off's parasitics, ended at
+  -0.582 ns setup and +0.052 ns hold; sign-off has not judged it.
+- Top IR drop 2.55% on VDD against the top's 2% share: the partitions' power now comes through their
+  signed-off views (281 mW at the top), and VDD enters over six pad pins.
+- Top DRC and LVS were not run on the third route. The second route's DRC (main rules) failed metal
+  density (Metal2 30.9% globally, and 800 um windows over the partitions, whose insides have no
+  metal fill), Activ and GatPoly density just under their minimums, GatPoly fill off the 5 nm grid,
+  Metal1 spacing at the memories and n-well spacing at the memories' sides. The last four are mended
+  in the flow (denser fill on the grid, rail cut, memory halo clearance) but not yet checked.
+- The routing check counts the kit's bond pads (TopMetal2 only) as routing above TopMetal1 ('tool:'
+  row); the flow's wire length per layer (0 um of signal wire on TopMetal2) stands in.
+- Two partition survivors have no proof or catching test: twiddle_multiply.sv:99 and
+  fft_butterfly.sv:104 (the proofs in `make formal-open` were undecided within 15 and 7 minutes).
+- The map stays locked after a stop when a start met a map write (interface, start, stop and
+  restart); only a chip reset recovers. This is a design weakness found by the new top run.
+- No alwar_rx row in runs/signoff.csv (no full top run with --record). scripts/stage.py is not called
+  by the level rules. Flat core_clk skew (1.075 ns against 0.7 ns) and flat top timing were measured on
+  an older top and not repeated.
 
 ## Targets and results
 
@@ -94,8 +83,8 @@ Open:
 |---|---|---|---|
 | Setup at slow, core_clk 7.5 ns, partition | WNS >= 0 at sign-off | +0.292 ns func, +13.9 ns shift | rx-eco-4 |
 | Hold, partition | >= 0 at every corner | +0.031 ns (fast, both modes) | rx-eco-4 |
-| Setup at slow, top | WNS >= 0 | -1.614 ns (362 endpoints); placed -0.170 ns after repair | top-route-2, top-place-3 |
-| Hold, top | >= 0 | -0.121 ns at fast (92 endpoints) | top-route-2 |
+| Setup at slow, top | WNS >= 0 | -1.817 ns (278 endpoints); -0.582 ns in the ECO session, not judged | top-flow-3 |
+| Hold, top | >= 0 | -0.599 ns shift slow, -0.234 ns func slow, -0.059 ns fast | top-flow-3 |
 | Throughput | no dropped frame | 0 dropped frames | bench workload, a2c8d35 |
 | Record time | about 2,050 cycles, goal 2,080 | 2,056 core cycles | bench workload, a2c8d35 |
 | Lane window | slack >= 0, spread <= 0.5 ns, insertion <= 3.5 ns | partition window +0.262 ns at slow, lane clock 0.92 ns; at the top spread 0.341 ns and insertion 1.317 ns from the pad | rx-eco-4 and the top of 05:56 (reports) |
@@ -103,13 +92,13 @@ Open:
 | core_clk in the partition | insertion 2.5 ns | 2.25 ns at the latest flop, skew 0.33 ns, port skew 0.18 ns | rx-eco-4 (reports, sign-off) |
 | Result pin spread <= 0.6 ns | both edges | 0.545 ns slow, 0.477 ns fast | top of 05:56 (reports) |
 | Partition utilization | 53% | 52.52% (report), 55.7% by sign-off's count with taps and fill | rx-eco-4 |
-| Channels between partitions | <= 40 um | 40.32 um (partitions), 40.00 um (middle band) | top of 05:56 (reports) |
+| Channels between partitions | <= 40 um | 39.84 um by construction (pad_ring.tcl), report not rerun | top-route-3 |
 | Die ratio | 1.6:1 | 4,368 x 2,730 um = 1.600 | top-route-2 |
-| Static IR drop | <= 3% (1.0% partition, 2.0% top) | 0.12% partition, 1.08% top | rx-eco-4, top-route-2 |
-| DRC, LVS | clean | partition 0 DRC, LVS clean; top DRC not judged, LVS faults at the memories | rx-eco-4, top-route-2 |
+| Static IR drop | <= 3% (1.0% partition, 2.0% top) | 0.12% partition, 2.55% top | rx-eco-4, top-flow-3 |
+| DRC, LVS | clean | partition 0 DRC, LVS clean; top not run on the third route | rx-eco-4 |
 | Cells, partition | about 16,000 | 34,204 synthesized, 27,890 logic cells | rx-eco-4 |
 | Cells, top without partitions | about 17,000 | 31,688 logic cells at QUEUE_DEPTH 2 | top-place-2 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top FAIL (items in signoff/pending) | rx-eco-4, top-route-2 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top FAIL (items in signoff/pending) | rx-eco-4, top-flow-3 |
 
 The die outline follows from the partition outline (1,760.16 x 680.4 um at 53% utilization), the
 pad rows and the 1.6:1 ratio: 4,368 x 2,730 um, 11,924,640 um2 (doc/spec.rst, floorplan).
@@ -120,7 +109,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `signoff run --early` on the placed
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the formal proof of the partition survivor (`make formal`), `signoff run --early` on the placed
 partition and on the synthesized top, the partition's flow through placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan
 and scan check (scripts/check_floorplan.tcl) with its bad cases, and the four-state reset check
