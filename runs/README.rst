@@ -228,3 +228,14 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 0 (router), decks not run
      - 770,490
      - alwar_rx/route3.rst
+   * - top-eco-1
+     - alwar_rx
+     - same as top-flow-3
+     - closing ECO round, sign-off timing checks only
+     - -0.848
+     - -14.1
+     - met
+     - 0
+     - 0 (router), decks not run
+     - -
+     - alwar_rx/eco.rst

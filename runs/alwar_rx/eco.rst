@@ -114,3 +114,12 @@ back in the shape above. The ECO session's figures::
 
 Detailed routing of the changes converged to no violation, and two antenna rounds left none. Sign-off
 has not judged this database: the session ran out before a full run.
+
+Sign-off's timing checks on the result (``--only timing``, build/signoff_runs/top_eco1)::
+
+   fail setup/func/slow_1p08V_125C: -0.8476 ns, u_accumulator.u_bank1.stage2_data[17]$_DFF_P_/Q to
+        u_accumulator.u_bank1.u_sram.u_sram/A_DIN[60]; 68 of 11319 endpoints miss, by 14.1 ns in all
+   fail slew/func/slow_1p08V_125C: 12 pins over; worst partition_diode141/A 3.946 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_accumulator.u_bank1.u_sram.u_sram/A_DOUT[4] 69.6 fF (at most 64)
+
+Every hold, recovery and clock slew item passes, in both modes and at every corner.

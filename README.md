@@ -22,8 +22,9 @@ a clean clone rebuilds its signed-off database byte for byte (`make rx_channel-a
 its two closing ECO rounds, 48 minutes at 4 threads). The top's third route (top-route-3, flow of
 commit 4ca7f88 on the partition's signed-off views) went through every check but drc and lvs
 (top-flow-3) and misses setup, hold, electrical, clock slew and IR limits, every miss a row in
-signoff/pending. Its closing ECO round (`make alwar_rx-closed`) has been built (6_final.odb and
-6_chip.gds) but not judged by sign-off. Figures name their run (runs/README.rst); partition figures
+signoff/pending. After its closing ECO round (`make alwar_rx-closed`) the timing checks alone
+(top-eco-1) leave setup at -0.848 ns on 68 endpoints, with every hold, recovery and clock slew item
+met, 12 slew and 5 capacitance pins over. Figures name their run (runs/README.rst); partition figures
 come from RTL a2c8d35 with the flow of commit 9704abe, top figures from RTL a2c8d35 with the flow of
 commit 4ca7f88.
 
@@ -51,15 +52,15 @@ Closed:
   exceptions pass. equiv and rtl pass since the partitions' scan_in pins are held in the functional
   comparison (no partition reads them with scan_en low), so their two 'tool:' rows are gone.
 - The project's own reports (scripts/reports, `make reports`), each rejecting its bad inputs.
-- CI (`make ci`): 621 s on a clean clone of 4ca7f88 with an empty HOME.
+- CI (`make ci`): 584 s on a clean clone of 2b829cb with an empty HOME.
 
 Open:
 
-- Top timing (top-flow-3): setup -1.817 ns at slow on 278 endpoints (bank update add, result FIFO
-  gate enables), hold down to -0.599 ns (shift, scan_in[3] into the SPI synchronizer) and -0.234 ns
-  (func slow, lane_pop into u_chan1), recovery -0.092 ns, 60 pins over slew and 28 over capacitance,
-  one clock pin at 242 ps against 150. The ECO round's own session, on sign-off's parasitics, ended at
-  -0.582 ns setup and +0.052 ns hold; sign-off has not judged it.
+- Top timing after the ECO round (top-eco-1, sign-off's timing checks only): setup -0.848 ns at slow
+  on 68 endpoints (bank update add, result FIFO gate enables), 12 pins over slew (diodes on long
+  partition input nets) and 5 over capacitance (memory read data pins up to 69.6 fF against 64).
+  Hold, recovery and clock slew pass. Before the round (top-flow-3): -1.817 ns on 278 endpoints,
+  hold down to -0.599 ns. The other checks were not rerun on the ECO database.
 - Top IR drop 2.55% on VDD against the top's 2% share: the partitions' power now comes through their
   signed-off views (281 mW at the top), and VDD enters over six pad pins.
 - Top DRC and LVS were not run on the third route. The second route's DRC (main rules) failed metal
@@ -83,8 +84,8 @@ Open:
 |---|---|---|---|
 | Setup at slow, core_clk 7.5 ns, partition | WNS >= 0 at sign-off | +0.292 ns func, +13.9 ns shift | rx-eco-4 |
 | Hold, partition | >= 0 at every corner | +0.031 ns (fast, both modes) | rx-eco-4 |
-| Setup at slow, top | WNS >= 0 | -1.817 ns (278 endpoints); -0.582 ns in the ECO session, not judged | top-flow-3 |
-| Hold, top | >= 0 | -0.599 ns shift slow, -0.234 ns func slow, -0.059 ns fast | top-flow-3 |
+| Setup at slow, top | WNS >= 0 | -0.848 ns (68 endpoints) after the ECO round; -1.817 ns before | top-eco-1, top-flow-3 |
+| Hold, top | >= 0 | met at every corner in both modes after the ECO round; -0.599 ns before | top-eco-1, top-flow-3 |
 | Throughput | no dropped frame | 0 dropped frames | bench workload, a2c8d35 |
 | Record time | about 2,050 cycles, goal 2,080 | 2,056 core cycles | bench workload, a2c8d35 |
 | Lane window | slack >= 0, spread <= 0.5 ns, insertion <= 3.5 ns | partition window +0.262 ns at slow, lane clock 0.92 ns; at the top spread 0.341 ns and insertion 1.317 ns from the pad | rx-eco-4 and the top of 05:56 (reports) |
