@@ -420,11 +420,26 @@ by ``make formal`` (SymbiYosys, with ``tests/formal/formal.mk`` included by the 
 a miter of ``fft256`` and a copy in which ``tests/formal/mutate.py`` has applied the mutant to the one
 instance. Both start in an unknown state with the reset low and equal data, and the inputs are free apart from
 what ``rx_channel`` gives the FFT, which ``tests/formal/fft_miter.sv`` states with the reductions it
-makes. The stage 1 mutant is proved by k-induction to depth 16 in about 1.5 s, and the same branch with
-its condition inverted (``m3_bad``) fails in the base case at step 7, where the restart tag of stage 1
-differs after a restart pop. The other two proofs were not
-decided: ``abc pdr`` ran 400 s on the stage 3 mutant and 15 minutes on the twiddle mutant without a
-result, so they stand in ``make formal-open`` and are not part of CI.
+makes. All three are proved by k-induction to depth 16 with yices, each over helper assertions of its
+own (a define in the miter), which are proved along with the outputs and not assumed. The inductions
+close within three steps and take 1 to 2 s each. The twiddle mutant (``m1``) clears its position at the
+first gated edge of a reset, so it agrees again before the reset ends. Until then it can steer stage 3
+differently, but the data it leaves in stage 3's delay line has flushed before the first frame start
+leaves that stage. The helpers tie every register of the position pipeline to a step count since
+reset, put each frame start at position 0, and mark which places of each delay line from stage 3 on
+are clean. The stage 3 mutant (``m2``) raises its frame start early, but stage 4 reads its primed flag
+and restart tag only at position 16, and both designs load the same values on the way there. The
+stage 1 mutant (``m3``) is proved as before.
+
+Each proof has bad copies that must fail: ``m1_bad`` (the position held through a reset) and
+``m1_data_bad`` (stage 3's block halves swapped) fail at step 2, ``m3_bad`` (the branch condition
+inverted) at step 7. ``m2_bad`` (the position test stuck at 0) only differs once the first frame start
+has reached stage 3, about 400 solver steps after reset, deeper than a search over every input sequence
+reaches in CI time (smtbmc reached step 141 and ``abc bmc3`` frame 216 in 10 to 15 minutes). It
+therefore runs bounded model checking on one fixed run (a single early reset, a pop in every cycle, no
+restart) and fails at step 403. That fixed run can hide a failure of a bad copy but cannot invent one.
+Without any helpers, in runs outside CI, ``m1_bad`` failed at the outputs at step 27, and
+``m1_data_bad`` and ``m2_bad`` at step 549. ``make formal`` runs all seven cases in about 21 s in CI.
 
 The last three rows of the table survived the full sign-off run and are now caught by ``lane_reset``.
 The ``--only mutants`` run drew the same three (numbers 10, 23 and 98) and showed them caught there, and
@@ -441,11 +456,13 @@ the tool's Verilator command. Only ``lane_reset`` fails on each copy, and the ot
      - While a reset is held the FFT clock gate opens, and stage 3 steps its reset-less data once with
        the stale position before the register reloads 0 from the reset stage ahead of it. Only
        ``bin_data`` differs afterwards, in cycles where ``bin_valid`` is low. The interface leaves those
-       values undefined, and they depend on what the pipeline held before the reset.
+       values undefined, and they depend on what the pipeline held before the reset. ``make formal``
+       proves that no valid bin changes (case ``m1``).
    * - ``fft_butterfly.sv:104``, stage 3 marks every step as a frame start once primed
      - Stage 3's frame flag only primes stage 4 and loads its restart tag, and stage 4 reads both at its
        position 16. That position is always reached through position 0, where the design loads the same
-       tag, with no new frame start at stage 3 in between. No output changes.
+       tag, with no new frame start at stage 3 in between. No output changes, which ``make formal``
+       proves (case ``m2``).
    * - ``fft_butterfly.sv:117``, stage 1's primed flag becomes not (primed or first)
      - Stage 1 reads the flag only at position 128. The frame start at position 0 clears it and it then
        toggles, so it is 1 at every even position, 128 included, as in the design. No output changes,

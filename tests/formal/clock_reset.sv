@@ -5,7 +5,8 @@
 // in the first step, and that it rises only in a step where the clock falls,
 // after it has been low through a low phase and the rising edge that ends it.
 // That is a release just after a rising edge from a synchronizer, with the
-// reset held across at least one whole edge.
+// reset held across at least one whole edge. With STRAIGHT_RUN the reset ends
+// at the first step it may, and never comes back.
 module clock_reset (
   output reg  clk,
   output wire rst_n
@@ -22,7 +23,11 @@ module clock_reset (
     held_last = 1'b0;
   end
 
+`ifdef STRAIGHT_RUN
+  assign rst_n = rst_n_last || held_last;
+`else
   assign rst_n = rst_n_free;
+`endif
   assign held = !rst_n && (held_last || (clk && !rst_n_last));
 
   always @($global_clock) begin
@@ -36,5 +41,6 @@ module clock_reset (
       assume (!clk && held_last);
     end
   end
+
 
 endmodule

@@ -26,6 +26,12 @@
 // on, fft_taint tracks which data registers may differ, and bin_data must not
 // be one of them when bin_valid is high. Mutants that cannot reach the data
 // are run without TRACK_DATA, and then the steering must agree in every stage.
+//
+// The helper assertions from SAME_CONTROL on are there for the induction and
+// are proved with the rest. None of them is assumed. STRAIGHT_RUN replaces the
+// free inputs by one run (a single reset released as early as allowed, a pop
+// every cycle, no restart) for failing cases that are too deep to search.
+// Fixing the inputs can hide a failure but never produce one.
 module fft_miter;
 
   // Core clock, two solver steps per cycle, and reset
@@ -38,8 +44,13 @@ module fft_miter;
   );
 
   // Pop registers of rx_channel
+`ifdef STRAIGHT_RUN
+  wire lane_pop = 1'b1;
+  wire frame_restart = 1'b0;
+`else
   (* anyseq *) logic        lane_pop;
   (* anyseq *) logic        frame_restart;
+`endif
   (* anyseq *) logic [13:0] sample;
   logic pop_q;
   logic restart_q;
@@ -94,9 +105,12 @@ module fft_miter;
     .bin_data       (data_b)
   );
 
+  logic step_clk;
+
+  assign step_clk = u_a.step_clk;
+
 `ifdef TRACK_DATA
   // Data differences from stage 3 on
-  logic step_clk;
   logic stage3_taint;
   logic stage4_taint;
   logic twiddle2_taint;
@@ -105,8 +119,6 @@ module fft_miter;
   logic twiddle3_taint;
   logic stage7_taint;
   logic bin_taint;
-
-  assign step_clk = u_a.step_clk;
 
   taint_stage #(.DEPTH(32)) u_stage3 (
     .clk       (step_clk),
@@ -231,8 +243,9 @@ module fft_miter;
 `endif
 
 `ifdef SAME_CONTROL
-  // Every control register agrees, apart from stage 1's primed flag, which is 0 at odd
-  // positions and 1 at even ones in the mutant. That makes the proof a short induction.
+  // Control registers agree in both designs, apart from those the mutant changes. Each of those
+  // is replaced by the relation that holds for it instead, and together they make the proof a
+  // short induction.
   always_comb begin
     assert (u_a.in_index == u_b.in_index);
     assert (u_a.in_first == u_b.in_first);
@@ -248,15 +261,11 @@ module fft_miter;
     assert (u_a.u_stage2.restart_tag == u_b.u_stage2.restart_tag);
     assert (u_a.u_stage2.primed == u_b.u_stage2.primed);
     assert (u_a.u_stage3.out_index == u_b.u_stage3.out_index);
-    assert (u_a.u_stage3.out_first == u_b.u_stage3.out_first);
-    assert (u_a.u_stage3.out_restart == u_b.u_stage3.out_restart);
     assert (u_a.u_stage3.restart_tag == u_b.u_stage3.restart_tag);
     assert (u_a.u_stage3.primed == u_b.u_stage3.primed);
     assert (u_a.u_stage4.out_index == u_b.u_stage4.out_index);
     assert (u_a.u_stage4.out_first == u_b.u_stage4.out_first);
     assert (u_a.u_stage4.out_restart == u_b.u_stage4.out_restart);
-    assert (u_a.u_stage4.restart_tag == u_b.u_stage4.restart_tag);
-    assert (u_a.u_stage4.primed == u_b.u_stage4.primed);
     assert (u_a.u_stage5.out_index == u_b.u_stage5.out_index);
     assert (u_a.u_stage5.out_first == u_b.u_stage5.out_first);
     assert (u_a.u_stage5.out_restart == u_b.u_stage5.out_restart);
@@ -279,7 +288,6 @@ module fft_miter;
     assert (u_a.u_stage8.primed == u_b.u_stage8.primed);
     assert (u_a.u_twiddle1.index_1_q == u_b.u_twiddle1.index_1_q);
     assert (u_a.u_twiddle1.index_2_q == u_b.u_twiddle1.index_2_q);
-    assert (u_a.u_twiddle1.out_index == u_b.u_twiddle1.out_index);
     assert (u_a.u_twiddle1.flags_1_q == u_b.u_twiddle1.flags_1_q);
     assert (u_a.u_twiddle1.flags_2_q == u_b.u_twiddle1.flags_2_q);
     assert (u_a.u_twiddle1.out_first == u_b.u_twiddle1.out_first);
@@ -298,12 +306,232 @@ module fft_miter;
     assert (u_a.u_twiddle3.flags_2_q == u_b.u_twiddle3.flags_2_q);
     assert (u_a.u_twiddle3.out_first == u_b.u_twiddle3.out_first);
     assert (u_a.u_twiddle3.out_restart == u_b.u_twiddle3.out_restart);
+`ifndef PRIMED_PHASE
+    assert (u_a.u_stage1.primed == u_b.u_stage1.primed);
+`endif
+`ifndef INDEX_RESET
+    assert (u_a.u_twiddle1.out_index == u_b.u_twiddle1.out_index);
+`endif
+`ifndef EARLY_FIRST
+    assert (u_a.u_stage3.out_first == u_b.u_stage3.out_first);
+    assert (u_a.u_stage3.out_restart == u_b.u_stage3.out_restart);
+    assert (u_a.u_stage4.primed == u_b.u_stage4.primed);
+    assert (u_a.u_stage4.restart_tag == u_b.u_stage4.restart_tag);
+`endif
+  end
+`endif
+
+`ifdef PRIMED_PHASE
+  // Stage 1's primed flag in the mutant is 0 at odd positions and 1 at even ones
+  always_comb begin
     assert (u_a.in_first == (u_a.in_index == 8'd0));
     if (u_a.in_index != 8'd0 && u_a.in_index != 8'd255) begin
       assert (u_a.u_stage1.primed);
     end
     if (u_a.in_index != 8'd0) begin
       assert (u_b.u_stage1.primed == !u_a.in_index[0]);
+    end
+  end
+`endif
+
+`ifdef FRAME_ORDER
+  // Steps since reset, counted up to SETTLED
+  localparam int SETTLED = 31;
+
+  logic [4:0] settle;
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (settle != 5'(SETTLED)) begin
+      settle <= settle + 1'b1;
+    end
+  end
+
+  // Frame order in design a. Once a register holds a sample that entered after reset, its
+  // position is one past the sample it passes on next, or the position a restart gives at that
+  // point (0 at the input, DELAY less after each stage). That holds for one more register with
+  // every step, and stage 1 needs position 128 before a frame start can leave it, so settle has
+  // reached SETTLED long before.
+  `define FOLLOWS(step, newer, older, delay, restart) \
+    if (settle >= step) begin \
+      assert (u_a.newer == u_a.older + 8'(delay + 1) || u_a.newer == 8'(restart)); \
+    end
+
+  `define STARTS(flag, index) \
+    if (u_a.flag) begin \
+      assert (u_a.index == 8'd0); \
+    end
+
+  logic [8:1] started;
+
+  assign started[1] = u_a.u_stage1.out_first || u_a.u_stage2.primed;
+  assign started[2] = u_a.u_stage2.out_first || u_a.u_twiddle1.flags_1_q[1] ||
+                      u_a.u_twiddle1.flags_2_q[1] || u_a.u_twiddle1.out_first || u_a.u_stage3.primed;
+  assign started[3] = u_a.u_stage3.out_first || u_a.u_stage4.primed;
+  assign started[4] = u_a.u_stage4.out_first || u_a.u_twiddle2.flags_1_q[1] ||
+                      u_a.u_twiddle2.flags_2_q[1] || u_a.u_twiddle2.out_first || u_a.u_stage5.primed;
+  assign started[5] = u_a.u_stage5.out_first || u_a.u_stage6.primed;
+  assign started[6] = u_a.u_stage6.out_first || u_a.u_twiddle3.flags_1_q[1] ||
+                      u_a.u_twiddle3.flags_2_q[1] || u_a.u_twiddle3.out_first || u_a.u_stage7.primed;
+  assign started[7] = u_a.u_stage7.out_first || u_a.u_stage8.primed;
+  assign started[8] = u_a.u_stage8.out_first;
+
+  always_comb begin
+    if (settle == 5'd0) begin
+      assert (u_a.in_index == 8'hFF);
+    end else if (settle != 5'(SETTLED)) begin
+      assert (u_a.in_index < 8'(settle));
+    end
+
+    `FOLLOWS(1, in_index, u_stage1.out_index, 128, 0)
+    `FOLLOWS(2, u_stage1.out_index, u_stage2.out_index, 64, 128)
+    `FOLLOWS(3, u_stage2.out_index, u_twiddle1.index_1_q, 0, 64)
+    `FOLLOWS(4, u_twiddle1.index_1_q, u_twiddle1.index_2_q, 0, 64)
+    `FOLLOWS(5, u_twiddle1.index_2_q, u_twiddle1.out_index, 0, 64)
+    `FOLLOWS(6, u_twiddle1.out_index, u_stage3.out_index, 32, 64)
+    `FOLLOWS(7, u_stage3.out_index, u_stage4.out_index, 16, 32)
+    `FOLLOWS(8, u_stage4.out_index, u_twiddle2.index_1_q, 0, 16)
+    `FOLLOWS(9, u_twiddle2.index_1_q, u_twiddle2.index_2_q, 0, 16)
+    `FOLLOWS(10, u_twiddle2.index_2_q, u_twiddle2.out_index, 0, 16)
+    `FOLLOWS(11, u_twiddle2.out_index, u_stage5.out_index, 8, 16)
+    `FOLLOWS(12, u_stage5.out_index, u_stage6.out_index, 4, 8)
+    `FOLLOWS(13, u_stage6.out_index, u_twiddle3.index_1_q, 0, 4)
+    `FOLLOWS(14, u_twiddle3.index_1_q, u_twiddle3.index_2_q, 0, 4)
+    `FOLLOWS(15, u_twiddle3.index_2_q, u_twiddle3.out_index, 0, 4)
+    `FOLLOWS(16, u_twiddle3.out_index, u_stage7.out_index, 2, 4)
+    `FOLLOWS(17, u_stage7.out_index, u_stage8.out_index, 1, 2)
+
+    `STARTS(in_first, in_index)
+    `STARTS(u_stage1.out_first, u_stage1.out_index)
+    `STARTS(u_stage2.out_first, u_stage2.out_index)
+    `STARTS(u_twiddle1.flags_1_q[1], u_twiddle1.index_1_q)
+    `STARTS(u_twiddle1.flags_2_q[1], u_twiddle1.index_2_q)
+    `STARTS(u_twiddle1.out_first, u_twiddle1.out_index)
+    `STARTS(u_stage3.out_first, u_stage3.out_index)
+    `STARTS(u_stage4.out_first, u_stage4.out_index)
+    `STARTS(u_twiddle2.flags_1_q[1], u_twiddle2.index_1_q)
+    `STARTS(u_twiddle2.flags_2_q[1], u_twiddle2.index_2_q)
+    `STARTS(u_twiddle2.out_first, u_twiddle2.out_index)
+    `STARTS(u_stage5.out_first, u_stage5.out_index)
+    `STARTS(u_stage6.out_first, u_stage6.out_index)
+    `STARTS(u_twiddle3.flags_1_q[1], u_twiddle3.index_1_q)
+    `STARTS(u_twiddle3.flags_2_q[1], u_twiddle3.index_2_q)
+    `STARTS(u_twiddle3.out_first, u_twiddle3.out_index)
+    `STARTS(u_stage7.out_first, u_stage7.out_index)
+
+    // A frame start leaves a stage only after it has primed it
+    if (started[1]) begin
+      assert (settle == 5'(SETTLED));
+      assert (u_a.u_stage1.primed);
+    end
+    if (started[2]) assert (u_a.u_stage2.primed);
+    if (started[3]) assert (u_a.u_stage3.primed);
+    if (started[4]) assert (u_a.u_stage4.primed);
+    if (started[5]) assert (u_a.u_stage5.primed);
+    if (started[6]) assert (u_a.u_stage6.primed);
+    if (started[7]) assert (u_a.u_stage7.primed);
+    if (started[8]) assert (u_a.u_stage8.primed);
+  end
+`endif
+
+`ifdef INDEX_RESET
+  // The mutant's twiddle 1 position loads on every step but has no reset. During reset it
+  // loads the cleared position at the first step, so it agrees again before reset ends. Until
+  // then it may steer stage 3 differently, which fft_taint follows from there.
+  always_comb begin
+    if (rst_n) begin
+      assert (u_a.u_twiddle1.out_index == u_b.u_twiddle1.out_index);
+      assert (u_a.u_stage3.second == u_b.u_stage3.second);
+    end
+  end
+
+  // A stage's delay line holds nothing from before reset once its first frame has filled it.
+  // Position p of a primed stage (1 to DELAY) has put positions 0 to p - 1 into the line.
+  `define FILLED(stage, delay) \
+    if (u_a.stage.primed && u_a.stage.in_index >= 8'd1 && u_a.stage.in_index <= 8'(delay)) begin \
+      assert ((stage.line_taint & ~({delay{1'b1}} << u_a.stage.in_index)) == '0); \
+    end
+
+  `define CLEAN(stage) \
+    assert (stage.line_taint == '0 && !stage.out_taint);
+
+  always_comb begin
+    `FILLED(u_stage3, 32)
+    `FILLED(u_stage4, 16)
+    `FILLED(u_stage5, 8)
+    `FILLED(u_stage6, 4)
+    `FILLED(u_stage7, 2)
+    `FILLED(u_stage8, 1)
+
+    if (started[3]) `CLEAN(u_stage3)
+    if (started[4]) `CLEAN(u_stage4)
+    if (started[5]) `CLEAN(u_stage5)
+    if (started[6]) `CLEAN(u_stage6)
+    if (started[7]) `CLEAN(u_stage7)
+    if (u_a.u_stage8.primed) begin
+      assert (u_stage8.line_taint == '0);
+    end
+
+    if (u_a.u_twiddle2.flags_1_q[1] || u_a.u_twiddle2.flags_2_q[1] || u_a.u_twiddle2.out_first ||
+        u_a.u_stage5.primed) begin
+      assert (!u_twiddle2.operand_taint);
+    end
+    if (u_a.u_twiddle2.flags_2_q[1] || u_a.u_twiddle2.out_first || u_a.u_stage5.primed) begin
+      assert (!u_twiddle2.product_taint);
+    end
+    if (u_a.u_twiddle2.out_first || u_a.u_stage5.primed) begin
+      assert (!u_twiddle2.out_taint);
+    end
+    if (u_a.u_twiddle3.flags_1_q[1] || u_a.u_twiddle3.flags_2_q[1] || u_a.u_twiddle3.out_first ||
+        u_a.u_stage7.primed) begin
+      assert (!u_twiddle3.operand_taint);
+    end
+    if (u_a.u_twiddle3.flags_2_q[1] || u_a.u_twiddle3.out_first || u_a.u_stage7.primed) begin
+      assert (!u_twiddle3.product_taint);
+    end
+    if (u_a.u_twiddle3.out_first || u_a.u_stage7.primed) begin
+      assert (!u_twiddle3.out_taint);
+    end
+  end
+`endif
+
+`ifdef EARLY_FIRST
+  // The mutant's stage 3 flags a frame start on every step once primed, and its stage 4 primes
+  // early and reloads its restart tag on every step. Stage 4 only uses them at position 16, and
+  // on the way there from 0 both designs load the same values.
+  always_comb begin
+    assert (u_a.u_stage3.out_first == (u_b.u_stage3.out_first && u_a.u_stage3.out_index == 8'd0));
+    assert (u_a.u_stage3.out_restart == (u_b.u_stage3.out_restart && u_a.u_stage3.out_index == 8'd0));
+    if (u_b.u_stage3.out_first) begin
+      assert (u_a.u_stage3.primed);
+    end
+    if (u_a.u_stage3.primed && !u_b.u_stage3.out_first) begin
+      assert (u_a.u_stage3.out_index == 8'd224);
+    end
+    if (u_a.u_stage3.out_index != 8'd224) begin
+      assert (u_b.u_stage3.out_restart == (u_b.u_stage3.out_first && u_a.u_stage3.restart_tag));
+    end
+    if (u_b.u_stage4.primed) begin
+      assert (u_b.u_stage3.out_first);
+    end
+    if (u_a.u_stage4.primed) begin
+      assert (u_b.u_stage4.primed);
+    end else begin
+      assert (!u_a.u_stage4.restart_tag);
+    end
+    if (!u_b.u_stage4.primed) begin
+      assert (!u_b.u_stage4.restart_tag);
+    end
+    if (u_a.u_stage3.out_index >= 8'd1 && u_a.u_stage3.out_index <= 8'd16) begin
+      assert (u_a.u_stage4.primed == u_b.u_stage4.primed);
+      assert (u_a.u_stage4.restart_tag == u_b.u_stage4.restart_tag);
+      if (u_b.u_stage3.out_first) begin
+        assert (u_a.u_stage4.primed);
+      end
+      if (u_a.u_stage4.primed) begin
+        assert (u_a.u_stage4.restart_tag == u_a.u_stage3.restart_tag);
+      end
     end
   end
 `endif

@@ -1,32 +1,37 @@
 # Equivalence of fft256 with the partition's surviving mutants, each applied by mutate.py to one
-# instance. The reductions and their reasons are stated at the top of fft_miter.sv. Cases ending in
-# _bad change behaviour and must fail. m3 is proved by induction over the helper assertions of
-# SAME_CONTROL. m1 and m2 are searched by PDR, which gave no verdict in 15 minutes on m1 and in
-# 400 s on m2.
+# instance. The reductions and their reasons are stated at the top of fft_miter.sv. Each mutant is
+# proved by k-induction over the helper assertions of its own define in fft_miter.sv, which close
+# within three steps. Cases ending in _bad change behaviour and must fail. m2_bad only differs once
+# the first frame start has reached stage 3, about 400 steps after reset, which no search over every
+# input sequence reaches in CI time. It runs BMC on the straight run of STRAIGHT_RUN instead.
 
 [tasks]
-m1 track_data search
-m1_bad track_data search
-m1_data_bad track_data search
-m2 control_only search
-m2_bad control_only search
-m3 same_control induction
-m3_bad same_control induction
+m1 index_reset
+m1_bad index_reset
+m1_data_bad index_reset
+m2 early_first
+m2_bad early_first
+m3 primed_phase
+m3_bad primed_phase
 
 [options]
 mode prove
+m2_bad: mode bmc
 multiclock on
-induction: depth 16
+depth 16
+m2_bad: depth 480
 
 [engines]
-search: abc pdr
-induction: smtbmc yices
+~m2_bad: smtbmc yices
+m2_bad: abc bmc3
 
 [script]
-read_verilog -formal -sv clock_reset.sv
-track_data: read_slang -D TRACK_DATA --top fft_miter cells.sv clock_gate.sv fft256.sv fft_butterfly.sv flop_delay.sv memory_delay.sv sram_64x64.sv twiddle_multiply.sv twiddle_rom.sv fft_taint.sv fft_miter.sv mutant.sv
-control_only: read_slang --top fft_miter cells.sv clock_gate.sv fft256.sv fft_butterfly.sv flop_delay.sv memory_delay.sv sram_64x64.sv twiddle_multiply.sv twiddle_rom.sv fft_taint.sv fft_miter.sv mutant.sv
-same_control: read_slang -D SAME_CONTROL --top fft_miter cells.sv clock_gate.sv fft256.sv fft_butterfly.sv flop_delay.sv memory_delay.sv sram_64x64.sv twiddle_multiply.sv twiddle_rom.sv fft_taint.sv fft_miter.sv mutant.sv
+~m2_bad: read_verilog -formal -sv clock_reset.sv
+m2_bad: read_verilog -D STRAIGHT_RUN -formal -sv clock_reset.sv
+index_reset: read_slang -D TRACK_DATA -D SAME_CONTROL -D FRAME_ORDER -D INDEX_RESET --top fft_miter cells.sv clock_gate.sv fft256.sv fft_butterfly.sv flop_delay.sv memory_delay.sv sram_64x64.sv twiddle_multiply.sv twiddle_rom.sv fft_taint.sv fft_miter.sv mutant.sv
+m2: read_slang -D SAME_CONTROL -D FRAME_ORDER -D EARLY_FIRST --top fft_miter cells.sv clock_gate.sv fft256.sv fft_butterfly.sv flop_delay.sv memory_delay.sv sram_64x64.sv twiddle_multiply.sv twiddle_rom.sv fft_taint.sv fft_miter.sv mutant.sv
+m2_bad: read_slang -D STRAIGHT_RUN -D SAME_CONTROL -D FRAME_ORDER -D EARLY_FIRST --top fft_miter cells.sv clock_gate.sv fft256.sv fft_butterfly.sv flop_delay.sv memory_delay.sv sram_64x64.sv twiddle_multiply.sv twiddle_rom.sv fft_taint.sv fft_miter.sv mutant.sv
+primed_phase: read_slang -D SAME_CONTROL -D PRIMED_PHASE --top fft_miter cells.sv clock_gate.sv fft256.sv fft_butterfly.sv flop_delay.sv memory_delay.sv sram_64x64.sv twiddle_multiply.sv twiddle_rom.sv fft_taint.sv fft_miter.sv mutant.sv
 prep -top fft_miter
 
 [files]

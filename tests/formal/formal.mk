@@ -5,10 +5,9 @@ FORMAL_DIR := tests/formal
 FORMAL_TOOLS := sby yosys yosys-abc yices-smt2
 
 # case: mutant copy, then the verdict sby must give
-FORMAL_CASES := m3:PASS m3_bad:FAIL
-FORMAL_OPEN_CASES := m1:PASS m1_bad:FAIL m1_data_bad:FAIL m2:PASS m2_bad:FAIL
+FORMAL_CASES := m1:PASS m1_bad:FAIL m1_data_bad:FAIL m2:PASS m2_bad:FAIL m3:PASS m3_bad:FAIL
 
-.PHONY: formal formal-open
+.PHONY: formal
 
 define formal_run
 	@for tool in $(FORMAL_TOOLS); do \
@@ -36,7 +35,3 @@ endef
 
 formal:
 	$(call formal_run,$(FORMAL_CASES),120)
-
-# Not yet decided within their time limit, so they are kept out of CI
-formal-open:
-	$(call formal_run,$(FORMAL_OPEN_CASES),900)
