@@ -1,6 +1,6 @@
 # Seal ring and Activ / GatPoly fill for the chip GDS
 # klayout -n sg13g2 -zz -r chip_gds.py -rd input=6_final.gds -rd output=6_sealed.gds
-# The kit's filler.py adds the metal fill afterwards (-rd no_activ).
+# metal_fill.py and the kit's filler.py (TopMetal only) add the metal fill afterwards.
 import re
 import pya
 

@@ -6,8 +6,10 @@
 ALWAR_RX_ECO_SOURCE ?= $(ALWAR_RX_RESULTS)/5_route.odb
 ALWAR_RX_ECO_PARASITICS ?= build/signoff_runs/top_route2/parasitics
 ALWAR_RX_ECO_HOLD_MARGIN ?= 0.05
+ALWAR_RX_ECO_REPEATER_SPACING ?=
 ALWAR_RX_ECO_SETTINGS = CORNERS="slow typ fast" ECO_PARASITICS=$(abspath $(ALWAR_RX_ECO_PARASITICS)) \
-  ECO_HOLD_MARGIN=$(ALWAR_RX_ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=0.145
+  ECO_HOLD_MARGIN=$(ALWAR_RX_ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=0.145 \
+  ECO_REPEATER_SPACING=$(ALWAR_RX_ECO_REPEATER_SPACING)
 
 .PHONY: alwar_rx-eco
 
@@ -20,5 +22,7 @@ alwar_rx-eco:
 	$(ALWAR_RX_ORFS) do-6_report do-gds
 	$(KIT_KLAYOUT) -r flow/alwar_rx/chip_gds.py -rd input=$(ALWAR_RX_RESULTS)/6_final.gds \
 	  -rd output=$(ALWAR_RX_RESULTS)/6_sealed.gds
+	$(KIT_KLAYOUT) -r flow/alwar_rx/metal_fill.py -rd input=$(ALWAR_RX_RESULTS)/6_sealed.gds \
+	  -rd output=$(ALWAR_RX_RESULTS)/6_metal.gds
 	$(KIT_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
-	  -rd output_file=$(ALWAR_RX_CHIP) -rd no_activ $(ALWAR_RX_RESULTS)/6_sealed.gds
+	  -rd output_file=$(ALWAR_RX_CHIP) -rd no_activ -rd no_metal $(ALWAR_RX_RESULTS)/6_metal.gds

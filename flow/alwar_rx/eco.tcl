@@ -232,6 +232,225 @@ if {$mode eq "shift"} {
     }
     incr count
   }
+
+  # Far loads over the slew limit
+  # In a later round, loads still over the slew limit far from their driver (scan_mode_in, which
+  # one buf_16 drives across the die) get a chain of repeaters one spacing apart, a chain for each
+  # 200 um square of them. Every load of the net beside them goes along, so a partition pin keeps
+  # its antenna diode.
+  if {[info exists ::env(ECO_REPEATER_SPACING)] && $::env(ECO_REPEATER_SPACING) ne ""} {
+    set spacing $::env(ECO_REPEATER_SPACING)
+    set groups {}
+    set stream [open $reports/func/slow_1p08V_125C/max_slew.rpt]
+    foreach line [split [read $stream] "\n"] {
+      if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set iterm [iterm_of $name]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isPad] || ![$iterm isInputSignal]} {
+        continue
+      }
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [centre $driver] x0 y0
+      lassign [centre $iterm] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) < $spacing} {
+        continue
+      }
+      set key [list [[$driver getInst] getName] [expr {int($x1 / 200.0)}] [expr {int($y1 / 200.0)}]]
+      dict set groups $key $name 1
+    }
+    close $stream
+
+    set count 0
+    dict for {key members} $groups {
+      set names [dict keys $members]
+      set first [iterm_of [lindex $names 0]]
+      set driver [driver_of [$first getNet]]
+      set points [lmap name $names {centre [iterm_of $name]}]
+      set loads {}
+      foreach iterm [[$first getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [centre $iterm] x y
+        foreach point $points {
+          lassign $point px py
+          if {abs($x - $px) + abs($y - $py) < 60.0} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            break
+          }
+        }
+      }
+      set x1 [expr {([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]) / [llength $points]}]
+      set y1 [expr {([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]) / [llength $points]}]
+      lassign [centre $driver] x0 y0
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set dx [expr {abs($x1 - $x0)}]
+      set placed 0
+      for {set distance $spacing} {$distance < $length - $spacing * 0.5} {set distance [expr {$distance + $spacing}]} {
+        if {$distance <= $dx} {
+          set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+          set y $y0
+        } else {
+          set x $x1
+          set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $dx)}]
+        }
+        set load_pins [get_pins $loads]
+        set net [get_nets -of_objects [get_pins [lindex $loads 0]]]
+        if {[llength $load_pins] != [llength $loads]} {
+          utl::error FLW 704 "Loads near [format {%.0f %.0f} $x1 $y1] not all found: $loads"
+        }
+        insert_buffer -net $net -load_pins $load_pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+          -buffer_name eco_far$count -net_name eco_far_net$count
+        incr count
+        incr placed
+      }
+      puts "eco: $placed repeaters from [[$driver getInst] getName] to [llength $loads] loads near [format {%.0f %.0f} $x1 $y1]"
+    }
+  }
+}
+
+# Long nets and delay cells on failing paths
+# repair_timing cannot buffer a net that has extracted parasitics (RSZ-0075), so it only resizes.
+# A later round therefore puts repeaters by hand on every net of a failing path whose driver and
+# load stand further apart than the spacing, and gives each new net a wire load of its length.
+# Hold repair in the flow put delay cells at register outputs, where they delay every path of the
+# register. On a failing path each gives way to a smaller one, or to none, where hold allows.
+if {$mode eq "func" && [info exists ::env(ECO_REPEATER_SPACING)] && $::env(ECO_REPEATER_SPACING) ne ""} {
+  set spacing $::env(ECO_REPEATER_SPACING)
+  set wire_cap_per_um 0.0005
+  set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  puts "eco: [llength $failing] failing setup endpoints before the repeaters"
+
+  set delay_cells {}
+  set long_arcs {}
+  foreach path $failing {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[$pin is_top_level_port]} {
+        set previous ""
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match sg13g2_dlygate* $master] && [get_property $pin direction] eq "output"} {
+        dict set delay_cells [get_full_name $cell] $master
+      }
+      if {[get_property $pin direction] eq "input" && $previous ne ""} {
+        set driver [iterm_of $previous]
+        set load [iterm_of $name]
+        if {$driver ne "NULL" && $load ne "NULL" && [$driver getNet] eq [$load getNet]
+            && [[$driver getNet] getSigType] eq "SIGNAL"} {
+          lassign [centre $driver] x0 y0
+          lassign [centre $load] x1 y1
+          set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+          if {$length > $spacing * 0.6} {
+            dict set long_arcs $name [list $previous $length]
+          }
+        }
+      }
+      set previous [expr {[get_property $pin direction] eq "output" ? $name : ""}]
+    }
+  }
+
+  # Smaller delay cells where hold allows
+  set smaller {sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+               sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+               sg13g2_dlygate4sd1_1 {sg13g2_buf_2}}
+  dict for {name master} $delay_cells {
+    if {![dict exists $smaller $master]} {
+      continue
+    }
+    set output [get_pins $name/X]
+    set scan_load 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {[get_property $load lib_pin_name] in {SCD SCE}} {
+        set scan_load 1
+      }
+    }
+    if {$scan_load} {
+      continue
+    }
+    set hold_before [get_property $output slack_min]
+    set kept $master
+    foreach candidate [dict get $smaller $master] {
+      replace_cell [get_cells $name] $candidate
+      if {[get_property $output slack_min] >= $::env(ECO_HOLD_MARGIN)} {
+        set kept $candidate
+        continue
+      }
+      replace_cell [get_cells $name] $kept
+      break
+    }
+    puts "eco: $name $master to $kept, hold slack [format %.3f $hold_before] to [format %.3f [get_property $output slack_min]]"
+  }
+
+  # Repeaters
+  # The first repeater goes beside a weak driver, the rest one spacing apart along the route's
+  # likely L shape. Nets that the flow's own buffers of size 8 and 16 drive are left alone: split
+  # further beside the memories' pin edges, one of them was routed around the crowd there and
+  # came out at 420 fF for 300 um (runs/alwar_rx/eco.rst).
+  set count 0
+  dict for {name arc} $long_arcs {
+    lassign $arc driver_name length
+    set driver [iterm_of $driver_name]
+    set load [iterm_of $name]
+    lassign [centre $driver] x0 y0
+    lassign [centre $load] x1 y1
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_(8|16)$} $master]} {
+      continue
+    }
+    set positions {}
+    set distance [expr {[regexp {^sg13g2_(buf|inv)_4$} $master] ? $spacing : 15.0}]
+    while {$distance < $length - $spacing * 0.5} {
+      lappend positions $distance
+      set distance [expr {$distance + $spacing}]
+    }
+    # Antenna diodes beside the load go with it, or the driver keeps the whole wire.
+    set loads [list $name]
+    foreach iterm [[$load getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        continue
+      }
+      lassign [centre $iterm] x y
+      if {abs($x - $x1) + abs($y - $y1) < 60.0} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    set dx [expr {abs($x1 - $x0)}]
+    set last 0.0
+    foreach distance $positions {
+      if {$distance <= $dx} {
+        set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $dx)}]
+      }
+      set load_pins [get_pins $loads]
+      set net [get_nets -of_objects [get_pins $name]]
+      insert_buffer -net $net -load_pins $load_pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        -buffer_name eco_repeater$count -net_name eco_repeater_net$count
+      if {$last > 0} {
+        set_load [expr {($distance - $last) * $wire_cap_per_um}] [get_nets -of_objects [get_pins eco_repeater$count/A]]
+      }
+      set last $distance
+      incr count
+    }
+    if {[llength $positions]} {
+      set_load [expr {($length - $last) * $wire_cap_per_um}] [get_nets -of_objects [get_pins $name]]
+      puts "eco: [llength $positions] repeaters from $driver_name to $name ([format %.0f $length] um)"
+    }
+  }
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
 }
 
 # Setup and hold

@@ -5,7 +5,9 @@ set block [ord::get_db_block]
 # Supply rails over the macros
 # Every 23rd row (ROW_23 and on) escaped the row cuts, and its Metal1 rail runs through the
 # partitions and the memories, onto their own Metal1. Each such rail is cut back to the parts
-# outside them.
+# outside them, 0.5 um short of the macro, since a rail that ended on a memory's edge stood
+# 0.06 um from the memory's own Metal1 (M1.b).
+set rail_clearance [ord::microns_to_dbu 0.5]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -30,15 +32,17 @@ foreach net [$block getNets] {
         set kept {}
         foreach piece $pieces {
           lassign $piece low high
-          if {$high <= [$macro xMin] || $low >= [$macro xMax]} {
+          set macro_low [expr {[$macro xMin] - $rail_clearance}]
+          set macro_high [expr {[$macro xMax] + $rail_clearance}]
+          if {$high <= $macro_low || $low >= $macro_high} {
             lappend kept $piece
             continue
           }
-          if {$low < [$macro xMin]} {
-            lappend kept [list $low [$macro xMin]]
+          if {$low < $macro_low} {
+            lappend kept [list $low $macro_low]
           }
-          if {$high > [$macro xMax]} {
-            lappend kept [list [$macro xMax] $high]
+          if {$high > $macro_high} {
+            lappend kept [list $macro_high $high]
           }
         }
         set pieces $kept

@@ -65,8 +65,8 @@ $(ALWAR_RX_LOGS)/4_2_shift_hold.log: $(ALWAR_RX_RESULTS)/4_1_cts.odb
 alwar_rx-route: alwar_rx-cts
 	$(ALWAR_RX_ORFS) route
 
-# The chip GDS adds the seal ring, Activ and GatPoly fill (chip_gds.py) and the kit's metal fill
-# to the flow's merged GDS.
+# The chip GDS adds the seal ring, Activ and GatPoly fill (chip_gds.py), Metal1 to Metal5 fill
+# (metal_fill.py) and the kit's TopMetal fill to the flow's merged GDS.
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 ALWAR_RX_CHIP := $(ALWAR_RX_RESULTS)/6_chip.gds
 
@@ -74,8 +74,10 @@ alwar_rx-final: alwar_rx-route
 	$(ALWAR_RX_ORFS) finish
 	$(KIT_KLAYOUT) -r flow/alwar_rx/chip_gds.py -rd input=$(ALWAR_RX_RESULTS)/6_final.gds \
 	  -rd output=$(ALWAR_RX_RESULTS)/6_sealed.gds
+	$(KIT_KLAYOUT) -r flow/alwar_rx/metal_fill.py -rd input=$(ALWAR_RX_RESULTS)/6_sealed.gds \
+	  -rd output=$(ALWAR_RX_RESULTS)/6_metal.gds
 	$(KIT_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
-	  -rd output_file=$(ALWAR_RX_CHIP) -rd no_activ $(ALWAR_RX_RESULTS)/6_sealed.gds
+	  -rd output_file=$(ALWAR_RX_CHIP) -rd no_activ -rd no_metal $(ALWAR_RX_RESULTS)/6_metal.gds
 	$(MAKE) --no-print-directory alwar_rx-clock-report ALWAR_RX_STAGE=6_final
 	klayout -zz -r flow/alwar_rx/route_picture.py -rd gds=$(ALWAR_RX_RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp -rd png=$(ALWAR_RX_REPORTS)/6_final.png
@@ -92,11 +94,13 @@ alwar_rx-clock-report:
 alwar_rx-clean:
 	rm -rf $(ALWAR_RX_WORK)
 
-# Closing round
-# The routed top is closed by one ECO round timed with the parasitics of a sign-off run on the
-# flow's database (runs/alwar_rx/route3.rst). Cells beside the memories leave first. A failing
-# check in that run is what the round is for, so only its parasitics are required. The stamp
-# keeps the round from running again on a closed database.
+# Closing rounds
+# The routed top is closed by two ECO rounds, each timed with the parasitics of a sign-off run on
+# the layout before it (runs/alwar_rx/route3.rst, runs/alwar_rx/eco.rst). Cells beside the
+# memories leave first. The second round adds repeaters on the long nets of failing paths,
+# which the first cannot buffer. A failing check in those runs is what the rounds are for, so
+# only their parasitics are required. The stamp keeps the rounds from running again on a
+# closed database.
 include flow/alwar_rx/eco.mk
 
 ALWAR_RX_CLOSE_CHECKS = timing,placement,macros,grid,routing,antenna,structure,crossings
@@ -114,4 +118,9 @@ $(ALWAR_RX_CLOSED): $(ALWAR_RX_RESULTS)/5_route.odb flow/alwar_rx/eco.tcl flow/a
 	  ECO_SOURCE=$(ALWAR_RX_RESULTS)/5_route.odb ECO_TARGET=$(ALWAR_RX_RESULTS)/6_0_clear.odb
 	$(MAKE) --no-print-directory alwar_rx-eco ALWAR_RX_ECO_SOURCE=$(ALWAR_RX_RESULTS)/6_0_clear.odb \
 	  ALWAR_RX_ECO_PARASITICS=$(ALWAR_RX_CLOSE_RUNS)1/parasitics
+	cp $(ALWAR_RX_RESULTS)/6_final.odb $(ALWAR_RX_RESULTS)/6_eco1.odb
+	-$(SIGNOFF) run signoff/alwar_rx.toml --only timing -j 4 --out $(ALWAR_RX_CLOSE_RUNS)2
+	test -f $(ALWAR_RX_CLOSE_RUNS)2/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory alwar_rx-eco ALWAR_RX_ECO_SOURCE=$(ALWAR_RX_RESULTS)/6_eco1.odb \
+	  ALWAR_RX_ECO_PARASITICS=$(ALWAR_RX_CLOSE_RUNS)2/parasitics ALWAR_RX_ECO_REPEATER_SPACING=300
 	touch $@
