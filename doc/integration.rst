@@ -22,10 +22,11 @@ pads by query, so the order below is the order of the placed ring.
    * - South, west to east
      - ``core_clk``, ``scan_out[0]``, ``scan_out[1]`` from the southwest corner. Lane 0 centred on
        ``u_chan0``'s lane pins. Lane 1 ends at the row end, 88 um west of centre on ``u_chan1``'s lane pins.
-       Two core supply pairs in the gaps.
+       Two core supply pairs, one in each gap (a VDD and a VSS pad side by side), so that VDD also
+       enters east of ``u_chan0``.
    * - North, west to east
      - ``scan_out[4]``, ``scan_out[5]`` from the northwest corner. Lanes 2 and 3 as lanes 0 and 1, in the
-       same pad order because the north partitions are mirrored. Two core supply pairs in the gaps.
+       same pad order because the north partitions are mirrored. Two core supply pairs, one in each gap.
    * - West, south to north
      - ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[2]``, ``scan_out[3]``, two supply pads, ``scan_mode``,
        ``rst_n``, ``trigger``, ``scan_en`` (level with the middle band), two supply pads, ``scan_in[4]`` to

@@ -239,3 +239,80 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 0 (router), decks not run
      - -
      - alwar_rx/eco.rst
+   * - top-eco-2a
+     - alwar_rx
+     - same as top-flow-3
+     - second ECO round, repeaters on every long arc, sign-off timing checks only
+     - -2.284
+     - -18.5
+     - met
+     - 0
+     - 0 (router), decks not run
+     - -
+     - alwar_rx/eco.rst
+   * - top-eco-2b
+     - alwar_rx
+     - same
+     - second round, antenna diodes moved with their loads, timing checks; drc and lvs on its chip GDS with the new metal fill
+     - -1.386
+     - -17.3
+     - met
+     - 0
+     - 72 (M1.b, rail ends), every density rule met; LVS clean
+     - -
+     - alwar_rx/eco.rst
+   * - top-eco-2c
+     - alwar_rx
+     - same
+     - second round, nets of buf_8 and buf_16 left alone, timing checks only
+     - -0.714
+     - -10.3
+     - met
+     - 0
+     - 0 (router), decks not run
+     - -
+     - alwar_rx/eco.rst
+   * - top-close-1
+     - alwar_rx
+     - a2c8d35, flow of 392b5ed with supply pads in pairs
+     - fourth route, flow database, sign-off subset (timing, layout checks)
+     - -1.807
+     - -133.3
+     - -0.612 (shift, slow)
+     - 0
+     - 0 (router), decks not run
+     - 770,500
+     - alwar_rx/route4.rst
+   * - top-close-2
+     - alwar_rx
+     - same
+     - fourth route after the first closing round, timing checks
+     - -0.830
+     - -16.27
+     - met
+     - 0
+     - 0 (router), decks not run
+     - -
+     - alwar_rx/route4.rst
+   * - top-close-3
+     - alwar_rx
+     - same
+     - fourth route after both closing rounds, timing checks
+     - -0.625
+     - -9.97
+     - +0.048
+     - 0
+     - 0 (router)
+     - -
+     - alwar_rx/route4.rst
+   * - top-full-4
+     - alwar_rx
+     - same
+     - full sign-off with --record on the same database: SIGNOFF OPEN
+     - -0.625
+     - -9.97
+     - +0.048
+     - 0
+     - 0 (drc passes), LVS clean
+     - 777,229
+     - alwar_rx/route4.rst, alwar_rx/top_full4.txt

@@ -168,30 +168,32 @@ proc place_spread {row names low high} {
   }
 }
 
-# Pads shared out over gaps of a row, each to the gap with the most room per pad left
+# Supply pads shared out over gaps of a row in power and ground pairs, each pair to the gap
+# with the most room per pad left. A pair keeps its two pads together, so every gap that gets
+# one feeds both rails there.
 proc place_in_gaps {row names gaps} {
   set counts [lrepeat [llength $gaps] 0]
   set groups [lrepeat [llength $gaps] {}]
-  foreach name $names {
+  foreach {power ground} $names {
     set best -1
     set best_room 0.0
     for {set i 0} {$i < [llength $gaps]} {incr i} {
       lassign [lindex $gaps $i] low high
       set count [lindex $counts $i]
-      if {($count + 1) * $::pad_pitch > $high - $low - $::pad_gap} {
+      if {($count + 2) * $::pad_pitch > $high - $low - $::pad_gap} {
         continue
       }
-      set room [expr {($high - $low) / ($count + 1)}]
+      set room [expr {($high - $low) / ($count + 2)}]
       if {$room > $best_room} {
         set best $i
         set best_room $room
       }
     }
     if {$best < 0} {
-      utl::error FLW 106 "No room left on $row for pad $name."
+      utl::error FLW 106 "No room left on $row for pads $power and $ground."
     }
-    lset counts $best [expr {[lindex $counts $best] + 1}]
-    lset groups $best [concat [lindex $groups $best] [list $name]]
+    lset counts $best [expr {[lindex $counts $best] + 2}]
+    lset groups $best [concat [lindex $groups $best] [list $power $ground]]
   }
   foreach gap $gaps group $groups {
     place_spread $row $group {*}$gap

@@ -123,3 +123,48 @@ Sign-off's timing checks on the result (``--only timing``, build/signoff_runs/to
    fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_accumulator.u_bank1.u_sram.u_sram/A_DOUT[4] 69.6 fF (at most 64)
 
 Every hold, recovery and clock slew item passes, in both modes and at every corner.
+
+Second round on top-route-3
+---------------------------
+
+After the first round the worst paths were long two-pin nets: a buf_4 beside the bank adders
+driving 563 fF over 1,062 um to a buf_1 at the memory's far pin (1.43 ns for the two), a buf_1
+driving 209 fF over 770 um, and a nor3_1 driving a clock gate's enable 450 um away (1.7 ns). The
+first round could not buffer them, because every buffer move ended in RSZ-0075 on nets with
+extracted parasitics, so it only resized. A hold cell of the flow (dlygate4sd3, 1.01 ns) also sat
+at a bank register's output, ahead of the whole adder.
+
+The second round (``ALWAR_RX_ECO_REPEATER_SPACING = 300``) adds, in the functional pass, a buf_8
+chain on every net of a failing path whose driver and load stand more than 180 um apart, one every
+300 um along the likely L of the route, and gives each new net a wire load of 0.5 fF/um (the worst
+net above had 0.53). Delay cells on failing paths give way to a smaller one, or a buf_2, where
+their output keeps the 0.05 ns hold margin (ten cells, for example hold23794 from 0.905 to 0.635 ns
+of hold slack). In the shift pass, loads over the slew limit that stand far from their driver get a
+chain of their own. Three tries on copies of the first round's database, each judged by sign-off's
+timing checks:
+
+=================  ===============================================  ========  =========  ====  ==============
+Run                Change                                           Setup     Endpoints  TNS   Electrical
+=================  ===============================================  ========  =========  ====  ==============
+top-eco-1          first round (before)                             -0.848    68         -14.1 12 slew, 5 cap
+top-eco-2a         repeaters on every long arc                      -2.284    55         -18.5 10 slew, 2 cap
+top-eco-2b         antenna diodes beside a load move with it        -1.386    53         -17.3 10 slew, 3 cap
+top-eco-2c         nets of buf_8 and buf_16 drivers left alone      -0.714    42         -10.3 11 slew
+=================  ===============================================  ========  =========  ====  ==============
+
+In top-eco-2a the chains left the antenna diodes near the far load on the driver's net, so the
+driver kept its whole wire plus the chain (place15637, buf_16, 794 fF). In top-eco-2b a 300 um net
+from one buf_16 to its repeater beside the bank 2 and 3 pin edges came out at 420 fF, routed around
+the crowd there, and the bank 3 write data path reached -1.386 ns. Top-eco-2c leaves nets of the
+flow's own buf_8 and buf_16 alone. Its worst paths are the bank 3 write data (-0.714 ns), the
+interval's frame index to its channel mask (-0.629 ns) and the rotation's sum (first_q to
+imag_sum_q, -0.614 ns, about 50 gate levels of carry chain). The remaining slew misses are the
+scan_mode net, which one buf_16 at the west pads drives across the die to the four partitions and
+four gates in the middle (3.4 ns at the far diodes). The far-load chains in the shift pass were
+written for it after top-eco-2c. A scratch shift pass on top-eco-2c's database built four chains for
+that net (6 to 9 repeaters each, every partition pin with its diode); a full round with them ran
+first on the fourth route.
+
+The databases are kept in build/alwar_rx_r2, build/alwar_rx_r2c and the sign-off runs in
+build/signoff_runs/top_eco2, top_eco2b, top_eco2c. The committed script has top-eco-2c's shape and the
+far-load chains.

@@ -11,22 +11,22 @@ DDR result port. Registers, the map and the error terms load over SPI.
 
 ![alwar_rx routed](runs/alwar_rx/route.png)
 
-The picture is the top's second route (run `top-route-2`, see runs/): the pad ring with its bond
-pads, the four partitions (south in R0, north mirrored) and the middle band with the banks, the map
-and the error-term memories.
+The picture is the top's fourth route after its two closing ECO rounds (run `top-full-4`, see
+runs/): the pad ring with its bond pads, the four partitions (south in R0, north mirrored) and the
+middle band with the banks, the map and the error-term memories.
 
 ## Status
 
 The design is not signed off. The partition's full `signoff run` ends in SIGNOFF PASS (rx-eco-4), and
-a clean clone rebuilds its signed-off database byte for byte (`make rx_channel-abstract`, the flow and
-its two closing ECO rounds, 48 minutes at 4 threads). The top's third route (top-route-3, flow of
-commit 4ca7f88 on the partition's signed-off views) went through every check but drc and lvs
-(top-flow-3) and misses setup, hold, electrical, clock slew and IR limits, every miss a row in
-signoff/pending. After its closing ECO round (`make alwar_rx-closed`) the timing checks alone
-(top-eco-1) leave setup at -0.848 ns on 68 endpoints, with every hold, recovery and clock slew item
-met, 12 slew and 5 capacitance pins over. Figures name their run (runs/README.rst); partition figures
-come from RTL a2c8d35 with the flow of commit 9704abe, top figures from RTL a2c8d35 with the flow of
-commit 4ca7f88.
+a clean clone rebuilds its signed-off database byte for byte (`make rx_channel-abstract`, 48 minutes at
+4 threads). The top's full `signoff run --record` on its fourth route after two closing ECO rounds
+(top-full-4) ends in SIGNOFF OPEN: 26 checks pass, drc and lvs among them, and the four that miss are
+rows in signoff/pending: setup -0.625 ns at slow on 42 endpoints, one memory read data pin at 65.7 fF
+against 64, VDD drop 2.358% against the top's 2% share, and the routing check's count of the bond
+pads as TopMetal2 routing ('tool:' row). Figures name their run (runs/README.rst). Partition figures
+come from RTL a2c8d35 with the flow of commit 9704abe. Top figures come from RTL a2c8d35 with the flow
+of this README's commit (flow/alwar_rx as of the commit that adds runs/alwar_rx/route4.rst), built in
+a separate checkout with the same files, and were not rebuilt from a clean clone.
 
 RTL freeze is declared at commit a2c8d35. From here an RTL change needs a reason from a report, a
 review or a failing test, recorded in runs/.
@@ -40,43 +40,46 @@ Closed:
 - Full-size RTL of both levels, all 15 memories, pads, clock gates, synchronizers and scan ports.
 - Testbenches: 9 partition runs and 8 top runs, from zeros, all ones and random starts. Coverage
   100% of lines and branches at the partition, 99.2% of lines and 98.6% of branches at the top.
-  Mutants in CI at both levels. The top's new run start_write catches map_walk.sv:69, and the
-  partition's lane_reset run now catches reset_sync.sv:23 (two mutants) and rx_channel.sv:119 by the
-  time of the first lane_ready after a release. The interface now gives the outcome of a start that
-  meets a map write.
-- One survivor (fft_butterfly.sv:117) is proved equivalent by SymbiYosys (`make formal`, in CI, with a
-  mutation that must fail).
+  Mutants in CI at both levels. The top's run start_write catches map_walk.sv:69, and the
+  partition's lane_reset run catches reset_sync.sv:23 (two mutants) and rx_channel.sv:119 by the
+  time of the first lane_ready after a release.
+- The three partition survivors (twiddle_multiply.sv:99, fft_butterfly.sv:104 and :117) are proved
+  equivalent by k-induction in SymbiYosys (`make formal`, in CI, about 21 s), each with bad copies
+  that must fail. One of them (m2_bad) fails only on a fixed run, since a search over every input does
+  not reach its first difference, about 400 steps after reset, in CI time.
 - Partition (rx-eco-4): SIGNOFF PASS in full with --record, 0 DRC, LVS clean, IR drop 0.12%, 54.8 mW.
-- Top, top-flow-3: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-  crossings, placement, macros, grid, antenna, power, corners, parasitics, sdc, constrained and
-  exceptions pass. equiv and rtl pass since the partitions' scan_in pins are held in the functional
-  comparison (no partition reads them with scan_en low), so their two 'tool:' rows are gone.
-- The project's own reports (scripts/reports, `make reports`), each rejecting its bad inputs.
-- CI (`make ci`): 584 s on a clean clone of 2b829cb with an empty HOME.
+- Top (top-full-4): lock, design, size, placement, antenna, structure, parasitics, corners, equiv,
+  constrained, clocks, bench, grid, exceptions, sdc, crossings, coverage, gatesim, power, macros, rtl,
+  lvs, mutants, drc, levels and goals pass. Drc passes with the project's own Metal1 to Metal5 fill
+  (flow/alwar_rx/metal_fill.py) and the rails cut short of the memories. Every hold, recovery, slew
+  and clock slew item is met in both modes.
+- The project's own reports (scripts/reports, `make reports`), each rejecting its bad inputs. On the
+  top they pass scan shift through all eight chains, result pin spread, lane spread and insertion,
+  channels and die ratio (runs/reports/top4_summary.txt).
+- CI (`make ci`): see the closing figures below.
 
 Open:
 
-- Top timing after the ECO round (top-eco-1, sign-off's timing checks only): setup -0.848 ns at slow
-  on 68 endpoints (bank update add, result FIFO gate enables), 12 pins over slew (diodes on long
-  partition input nets) and 5 over capacitance (memory read data pins up to 69.6 fF against 64).
-  Hold, recovery and clock slew pass. Before the round (top-flow-3): -1.817 ns on 278 endpoints,
-  hold down to -0.599 ns. The other checks were not rerun on the ECO database.
-- Top IR drop 2.55% on VDD against the top's 2% share: the partitions' power now comes through their
-  signed-off views (281 mW at the top), and VDD enters over six pad pins.
-- Top DRC and LVS were not run on the third route. The second route's DRC (main rules) failed metal
-  density (Metal2 30.9% globally, and 800 um windows over the partitions, whose insides have no
-  metal fill), Activ and GatPoly density just under their minimums, GatPoly fill off the 5 nm grid,
-  Metal1 spacing at the memories and n-well spacing at the memories' sides. The last four are mended
-  in the flow (denser fill on the grid, rail cut, memory halo clearance) but not yet checked.
+- Top setup (top-full-4): -0.625 ns at slow on 42 endpoints (TNS -9.97 ns): the interval's frame
+  index to its channel mask, the rotation's 34-bit sums (a carry chain of about 50 gate levels) and
+  the bank 3 write data. Two ECO rounds took it from -1.807 ns (runs/alwar_rx/route4.rst, eco.rst).
+- One capacitance pin: bank 2's A_DOUT[61] at 65.7 fF against 64.
+- Top IR drop 2.358% on VDD against the top's 2% share; with the partition's 0.118% the total is
+  2.48%, within the specification's 3%. TopMetal2 runs east to west and meets the ring only at its
+  sides, so the east half is fed along 1.3 mm of the 10 um ring. A wide TopMetal2 feed over the
+  north and south strips needs a new floorplan run and was not tried.
 - The routing check counts the kit's bond pads (TopMetal2 only) as routing above TopMetal1 ('tool:'
-  row); the flow's wire length per layer (0 um of signal wire on TopMetal2) stands in.
-- Two partition survivors have no proof or catching test: twiddle_multiply.sv:99 and
-  fft_butterfly.sv:104 (the proofs in `make formal-open` were undecided within 15 and 7 minutes).
+  row, tried again with signoff 1.6d); the flow's wire length per layer (0 um of signal wire on
+  TopMetal2) stands in.
+- Project reports on the top that miss (rows without a colon in signoff/pending): flat setup
+  -0.927 ns, flat hold -0.0005 ns functional and -3.798 ns in shift mode on the lane inputs (the
+  capture flops take core_clk through the partition's scan clock mux after the top's trunk), lane
+  window setup -0.089 ns (lane 0) and -0.002 ns (lane 2) at slow, core_clk insertion 6.013 ns
+  against 6.0 and skew 1.648 ns against 0.7.
 - The map stays locked after a stop when a start met a map write (interface, start, stop and
-  restart); only a chip reset recovers. This is a design weakness found by the new top run.
-- No alwar_rx row in runs/signoff.csv (no full top run with --record). scripts/stage.py is not called
-  by the level rules. Flat core_clk skew (1.075 ns against 0.7 ns) and flat top timing were measured on
-  an older top and not repeated.
+  restart); only a chip reset recovers. This is a design weakness found by a top run.
+- scripts/stage.py is not called by the level rules, so the flow's stages are redone by date, not by
+  content. The top's figures were not reproduced by a rebuild from a clean clone.
 
 ## Targets and results
 
@@ -84,22 +87,22 @@ Open:
 |---|---|---|---|
 | Setup at slow, core_clk 7.5 ns, partition | WNS >= 0 at sign-off | +0.292 ns func, +13.9 ns shift | rx-eco-4 |
 | Hold, partition | >= 0 at every corner | +0.031 ns (fast, both modes) | rx-eco-4 |
-| Setup at slow, top | WNS >= 0 | -0.848 ns (68 endpoints) after the ECO round; -1.817 ns before | top-eco-1, top-flow-3 |
-| Hold, top | >= 0 | met at every corner in both modes after the ECO round; -0.599 ns before | top-eco-1, top-flow-3 |
+| Setup at slow, top | WNS >= 0 | -0.625 ns (42 endpoints, TNS -9.97 ns) after two ECO rounds; -1.807 ns before | top-full-4, top-close-1 |
+| Hold, top | >= 0 | +0.048 ns, met at every corner in both modes; -0.612 ns before the rounds | top-full-4, top-close-1 |
 | Throughput | no dropped frame | 0 dropped frames | bench workload, a2c8d35 |
 | Record time | about 2,050 cycles, goal 2,080 | 2,056 core cycles | bench workload, a2c8d35 |
-| Lane window | slack >= 0, spread <= 0.5 ns, insertion <= 3.5 ns | partition window +0.262 ns at slow, lane clock 0.92 ns; at the top spread 0.341 ns and insertion 1.317 ns from the pad | rx-eco-4 and the top of 05:56 (reports) |
-| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat | 5.203 ns, skew 1.075 ns | top of 05:56 with rx-route-1 (reports) |
+| Lane window | slack >= 0, spread <= 0.5 ns, insertion <= 3.5 ns | partition window +0.262 ns at slow; from the pads, setup slack -0.089 ns (lane 0) at slow, spread at most 0.389 ns, insertion at most 1.408 ns | rx-eco-4, top-full-4 database (reports) |
+| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat | 6.013 ns, skew 1.648 ns at slow (2.618 ns and 0.626 ns at fast) | top-full-4 database (reports) |
 | core_clk in the partition | insertion 2.5 ns | 2.25 ns at the latest flop, skew 0.33 ns, port skew 0.18 ns | rx-eco-4 (reports, sign-off) |
-| Result pin spread <= 0.6 ns | both edges | 0.545 ns slow, 0.477 ns fast | top of 05:56 (reports) |
+| Result pin spread <= 0.6 ns | both edges | 0.540 ns slow, 0.470 ns fast | top-full-4 database (reports) |
 | Partition utilization | 53% | 52.52% (report), 55.7% by sign-off's count with taps and fill | rx-eco-4 |
-| Channels between partitions | <= 40 um | 39.84 um by construction (pad_ring.tcl), report not rerun | top-route-3 |
-| Die ratio | 1.6:1 | 4,368 x 2,730 um = 1.600 | top-route-2 |
-| Static IR drop | <= 3% (1.0% partition, 2.0% top) | 0.12% partition, 2.55% top | rx-eco-4, top-flow-3 |
-| DRC, LVS | clean | partition 0 DRC, LVS clean; top not run on the third route | rx-eco-4 |
+| Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | top-full-4 database (reports) |
+| Die ratio | 1.6:1 | 4,368 x 2,730 um = 1.600 | top-full-4 database (reports) |
+| Static IR drop | <= 3% (1.0% partition, 2.0% top) | VDD 0.118% partition, 2.358% top, 2.477% in all; VSS 1.904% in all | rx-eco-4, top-full-4 |
+| DRC, LVS | clean | clean at both levels (main rules at the top) | rx-eco-4, top-full-4 |
 | Cells, partition | about 16,000 | 34,204 synthesized, 27,890 logic cells | rx-eco-4 |
 | Cells, top without partitions | about 17,000 | 31,688 logic cells at QUEUE_DEPTH 2 | top-place-2 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top FAIL (items in signoff/pending) | rx-eco-4, top-flow-3 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN (four checks in signoff/pending) | rx-eco-4, top-full-4 |
 
 The die outline follows from the partition outline (1,760.16 x 680.4 um at 53% utilization), the
 pad rows and the 1.6:1 ratio: 4,368 x 2,730 um, 11,924,640 um2 (doc/spec.rst, floorplan).
