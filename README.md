@@ -56,7 +56,7 @@ Closed:
 - The project's own reports (scripts/reports, `make reports`), each rejecting its bad inputs. On the
   top they pass scan shift through all eight chains, result pin spread, lane spread and insertion,
   channels and die ratio (runs/reports/top4_summary.txt).
-- CI (`make ci`): see the closing figures below.
+- CI (`make ci`): CI PASS in 731 s on a clean clone of ab9af49 with an empty HOME.
 
 Open:
 
