@@ -24,7 +24,9 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -follo
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 60.0 -offset 20.0 \
+# TopMetal2 carries no signal, so its straps are 20 um wide, against the fourth route's 8 um
+# (runs/alwar_rx/route4.rst: the east half drew its current along the ring and these straps).
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -pitch 60.0 -offset 20.0 \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
