@@ -16,7 +16,7 @@ from pathlib import Path
 STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
 
 OUTPUTS = {
-    "synth": ["1_2_yosys.v", "1_2_yosys.sdc", "1_synth.odb", "1_synth.sdc"],
+    "synth": ["1_2_yosys.v", "1_2_yosys.sdc"],
     "floorplan": ["2_floorplan.odb", "2_floorplan.sdc"],
     "place": ["3_place.odb", "3_place.sdc"],
     "cts": ["4_cts.odb", "4_cts.sdc"],

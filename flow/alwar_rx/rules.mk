@@ -12,8 +12,13 @@ ALWAR_RX_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/alwar_rx/config.mk WORK_HOM
 
 # The netlist alone needs no partition views, so CI can synthesize the top before the
 # partition is built.
+# Each stage runs through scripts/stage.py, which redoes it when the content of what it reads has
+# changed (sources, settings, hooks, the scripts the rule calls, the partition's views and the
+# previous stage) and keeps it otherwise, whatever the files' dates say.
+ALWAR_RX_STAGED = python3 scripts/stage.py alwar_rx
+
 alwar_rx-synth:
-	$(ALWAR_RX_ORFS) $(ALWAR_RX_SYNTH)
+	$(ALWAR_RX_STAGED) synth $(ALWAR_RX_RESULTS) $(sort $(wildcard rtl/*.sv)) -- $(ALWAR_RX_ORFS) $(ALWAR_RX_SYNTH)
 
 # Partition views
 # By default the top reads what rx_channel-abstract writes. RX_CHANNEL_VIEWS names another folder.
@@ -38,12 +43,20 @@ alwar_rx-snapshot-views:
 	done
 	cp $(PARTITION_SNAPSHOT)/6_final.gds $(SNAPSHOT_VIEWS)/rx_channel.gds
 
+ALWAR_RX_VIEW_FILES = $(foreach name,rx_channel.lef rx_channel_slow.lib rx_channel_typ.lib \
+  rx_channel_fast.lib rx_channel.gds,$(or $(RX_CHANNEL_VIEWS),$(RX_VIEWS))/$(name))
+
 alwar_rx-floorplan: alwar_rx-synth alwar_rx-views
-	$(ALWAR_RX_ORFS) floorplan
+	$(ALWAR_RX_STAGED) floorplan $(ALWAR_RX_RESULTS) $(ALWAR_RX_VIEW_FILES) -- $(ALWAR_RX_ORFS) floorplan
 
 # Timing is reported on the placed database and after the flow's optional post-placement
 # repair_timing, which the later stages do not take up.
 alwar_rx-place: alwar_rx-floorplan
+	$(ALWAR_RX_STAGED) place $(ALWAR_RX_RESULTS) flow/alwar_rx/report_place.tcl flow/alwar_rx/picture.py -- \
+	  $(MAKE) --no-print-directory alwar_rx-place-run
+
+.PHONY: alwar_rx-place-run alwar_rx-cts-run alwar_rx-final-run
+alwar_rx-place-run:
 	$(ALWAR_RX_ORFS) place place_repair_timing
 	$(ALWAR_RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/alwar_rx/report_place.tcl STAGE=3_place
 	$(ALWAR_RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/alwar_rx/report_place.tcl STAGE=3_6_place_repair_timing
@@ -52,6 +65,10 @@ alwar_rx-place: alwar_rx-floorplan
 
 # Clock tree, then clock and port timing at each corner and mode in sessions of their own
 alwar_rx-cts: alwar_rx-place
+	$(ALWAR_RX_STAGED) cts $(ALWAR_RX_RESULTS) flow/alwar_rx/shift_hold.tcl flow/alwar_rx/report_clock.tcl -- \
+	  $(MAKE) --no-print-directory alwar_rx-cts-run
+
+alwar_rx-cts-run:
 	$(ALWAR_RX_ORFS) cts
 	$(MAKE) --no-print-directory $(ALWAR_RX_LOGS)/4_2_shift_hold.log
 	$(MAKE) --no-print-directory alwar_rx-clock-report ALWAR_RX_STAGE=4_cts
@@ -63,7 +80,7 @@ $(ALWAR_RX_LOGS)/4_2_shift_hold.log: $(ALWAR_RX_RESULTS)/4_1_cts.odb
 	mv $(ALWAR_RX_LOGS)/4_2_shift_hold.tmp.log $@
 
 alwar_rx-route: alwar_rx-cts
-	$(ALWAR_RX_ORFS) route
+	$(ALWAR_RX_STAGED) route $(ALWAR_RX_RESULTS) -- $(ALWAR_RX_ORFS) route
 
 # The chip GDS adds the seal ring, Activ and GatPoly fill (chip_gds.py), Metal1 to Metal5 fill
 # (metal_fill.py) and the kit's TopMetal fill to the flow's merged GDS.
@@ -71,6 +88,11 @@ KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 ALWAR_RX_CHIP := $(ALWAR_RX_RESULTS)/6_chip.gds
 
 alwar_rx-final: alwar_rx-route
+	$(ALWAR_RX_STAGED) final $(ALWAR_RX_RESULTS) flow/alwar_rx/chip_gds.py flow/alwar_rx/metal_fill.py \
+	  flow/alwar_rx/report_clock.tcl flow/alwar_rx/route_picture.py -- \
+	  $(MAKE) --no-print-directory alwar_rx-final-run
+
+alwar_rx-final-run:
 	$(ALWAR_RX_ORFS) finish
 	$(KIT_KLAYOUT) -r flow/alwar_rx/chip_gds.py -rd input=$(ALWAR_RX_RESULTS)/6_final.gds \
 	  -rd output=$(ALWAR_RX_RESULTS)/6_sealed.gds

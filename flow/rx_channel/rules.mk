@@ -27,21 +27,31 @@ $(RX_WORK)/memory_lib/%.lib: $(FLOW_HOME)/platforms/$(PLATFORM)/lib/%.lib
 	grep -q 'max_capacitance : 0.064' $@.tmp
 	mv $@.tmp $@
 
+# Each stage runs through scripts/stage.py, which redoes it when the content of what it reads has
+# changed (sources, settings, hooks and the previous stage) and keeps it otherwise, whatever the
+# files' dates say.
+RX_STAGE = python3 scripts/stage.py rx_channel
+
 rx_channel-synth: $(RX_MEMORY_VIEWS)
-	$(RX_ORFS) synth
+	$(RX_STAGE) synth $(RX_RESULTS) $(RX_MEMORY_VIEWS) -- $(RX_ORFS) synth
 
 rx_channel-floorplan: rx_channel-synth
-	$(RX_ORFS) floorplan
+	$(RX_STAGE) floorplan $(RX_RESULTS) -- $(RX_ORFS) floorplan
 
 rx_channel-gp: rx_channel-floorplan
 	$(RX_ORFS) $(RX_RESULTS)/3_3_place_gp.odb
 
 rx_channel-place: rx_channel-floorplan
-	$(RX_ORFS) place
+	$(RX_STAGE) place $(RX_RESULTS) -- $(RX_ORFS) place
 
 # The functional repair cuts hold between the two clocks, so shift-mode hold gets its own pass,
 # in a session with the shift constraints alone.
 rx_channel-cts: rx_channel-place
+	$(RX_STAGE) cts $(RX_RESULTS) flow/rx_channel/shift_hold.tcl -- \
+	  $(MAKE) --no-print-directory rx_channel-cts-run
+
+.PHONY: rx_channel-cts-run
+rx_channel-cts-run:
 	$(RX_ORFS) cts
 	$(MAKE) --no-print-directory $(RX_LOGS)/4_2_shift_hold.log
 
@@ -53,10 +63,10 @@ rx_channel-grt: rx_channel-cts
 	$(RX_ORFS) $(RX_RESULTS)/5_1_grt.odb
 
 rx_channel-route: rx_channel-cts
-	$(RX_ORFS) route
+	$(RX_STAGE) route $(RX_RESULTS) -- $(RX_ORFS) route
 
 rx_channel-final: rx_channel-route
-	$(RX_ORFS) finish
+	$(RX_STAGE) final $(RX_RESULTS) -- $(RX_ORFS) finish
 
 # Timing ECO on the routed database (5_route.odb, or the last ECO's 6_final.odb), with the
 # parasitics and reports of a sign-off run on that same layout. It writes 6_1_fill.odb again, so that
