@@ -316,3 +316,58 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 0 (drc passes), LVS clean
      - 777,229
      - alwar_rx/route4.rst, alwar_rx/top_full4.txt
+   * - rx-full-5
+     - rx_channel
+     - a2c8d35
+     - rebuilt from an empty build folder on a new machine; full sign-off with --record: SIGNOFF PASS
+     - +0.292
+     - 0
+     - +0.031
+     - 0
+     - 0 (router, kit deck)
+     - 544,354 (52.5%)
+     - alwar_rx/route5.rst
+   * - top5-ir
+     - alwar_rx
+     - a2c8d35, flow of 33ccbea (TopMetal2 straps 20 um)
+     - fifth route, flow database, power and ir checks only; the partitions' power left out (VDD 0.848%, not comparable)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - alwar_rx/route5.rst
+   * - top-close5-1
+     - alwar_rx
+     - same
+     - fifth route from a clean clone, flow database, sign-off subset (timing, layout checks)
+     - -1.999
+     - -118.6
+     - -0.813 (func, slow)
+     - 0
+     - 0 (router), decks not run
+     - -
+     - alwar_rx/route5.rst
+   * - top-close5-2
+     - alwar_rx
+     - same
+     - fifth route after the first closing round, timing checks
+     - -0.998
+     - -14.84
+     - met
+     - 0
+     - 0 (router), decks not run
+     - -
+     - alwar_rx/route5.rst
+   * - top-full-5
+     - alwar_rx
+     - same
+     - fifth route after both closing rounds, full sign-off with --record (SIGNOFF FAIL: lvs, drc and levels lacked the partition's own run), then drc, lvs, levels, power and ir again (top-full-5b): drc, lvs, levels pass; open: slack, electrical, ir 4.764%, routing
+     - -0.654
+     - -11.16
+     - +0.055
+     - 0
+     - 0 (drc passes, top-full-5b), LVS clean
+     - 778,138
+     - alwar_rx/route5.rst, alwar_rx/top_full5.txt

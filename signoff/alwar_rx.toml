@@ -100,6 +100,9 @@ name = "rx_channel"
 lef = "$views/rx_channel.lef"
 gds = "$views/rx_channel.gds"
 lib = { slow = "$views/rx_channel_slow.lib", typical = "$views/rx_channel_typ.lib", fast = "$views/rx_channel_fast.lib" }
+# The partition's own full sign-off run on the same GDS, where `make signoff` writes it, stands for
+# its inside at the top's lvs.
+report = "build/signoff_runs/rx_channel/report.json"
 
 # Asynchronous inputs
 

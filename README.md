@@ -11,22 +11,33 @@ DDR result port. Registers, the map and the error terms load over SPI.
 
 ![alwar_rx routed](runs/alwar_rx/route.png)
 
-The picture is the top's fourth route after its two closing ECO rounds (run `top-full-4`, see
+The picture is the top's fifth route after its two closing ECO rounds (run `top-full-5`, see
 runs/): the pad ring with its bond pads, the four partitions (south in R0, north mirrored) and the
 middle band with the banks, the map and the error-term memories.
 
 ## Status
 
-The design is not signed off. The partition's full `signoff run` ends in SIGNOFF PASS (rx-eco-4), and
-a clean clone rebuilds its signed-off database byte for byte (`make rx_channel-abstract`, 48 minutes at
-4 threads). The top's full `signoff run --record` on its fourth route after two closing ECO rounds
-(top-full-4) ends in SIGNOFF OPEN: 26 checks pass, drc and lvs among them, and the four that miss are
-rows in signoff/pending: setup -0.625 ns at slow on 42 endpoints, one memory read data pin at 65.7 fF
-against 64, VDD drop 2.358% against the top's 2% share, and the routing check's count of the bond
-pads as TopMetal2 routing ('tool:' row). Figures name their run (runs/README.rst). Partition figures
-come from RTL a2c8d35 with the flow of commit 9704abe. Top figures come from RTL a2c8d35 with the flow
-of this README's commit (flow/alwar_rx as of the commit that adds runs/alwar_rx/route4.rst), built in
-a separate checkout with the same files, and were not rebuilt from a clean clone.
+The design is not signed off. Figures name their run (runs/README.rst).
+
+Both levels were rebuilt from an empty build folder on a new machine in this README's session. The
+partition (`make rx_channel-abstract NUM_CORES=4`, 60 minutes) gave the same sign-off figures as
+rx-eco-4, and its full `signoff run` ends in SIGNOFF PASS (rx-full-5). The top was built from a clean
+clone of commit 33ccbea (`make alwar_rx-closed NUM_CORES=8`: flow 57 minutes, two closing rounds 77
+minutes) on those partition views, and its full `signoff run --record` (top-full-5, 40 minutes at
+-j 8) plus a second run of lvs, drc, levels, power and ir (top-full-5b, after the configuration named
+the partition's own run) leave these open, each a row in signoff/pending:
+
+- setup -0.654 ns at slow on 54 endpoints (TNS -11.16 ns), the rotation's sums and bank 2's write
+  data;
+- two pins 0.04 ns over the slew limit (every capacitance item is met);
+- static drop on VDD 4.764% against the top's 2% share (57.2 mV at u_chan0), twice the fourth
+  route's 2.358%; the fifth route's only flow change was TopMetal2 straps of 20 um in place of 8,
+  and the cause of the rise was not found (runs/alwar_rx/route5.rst);
+- the routing check's count of the bond pads as TopMetal2 routing ('tool:' row).
+
+Every other check passes, drc (main rules) and lvs among them (see the table below and
+runs/alwar_rx/top_full5.txt). Top figures come from RTL a2c8d35 with the flow of commit 33ccbea,
+which this README's commit keeps unchanged in flow/ but for the stage wiring below.
 
 RTL freeze is declared at commit a2c8d35. From here an RTL change needs a reason from a report, a
 review or a failing test, recorded in runs/.
@@ -47,39 +58,44 @@ Closed:
   equivalent by k-induction in SymbiYosys (`make formal`, in CI, about 21 s), each with bad copies
   that must fail. One of them (m2_bad) fails only on a fixed run, since a search over every input does
   not reach its first difference, about 400 steps after reset, in CI time.
-- Partition (rx-eco-4): SIGNOFF PASS in full with --record, 0 DRC, LVS clean, IR drop 0.12%, 54.8 mW.
-- Top (top-full-4): lock, design, size, placement, antenna, structure, parasitics, corners, equiv,
-  constrained, clocks, bench, grid, exceptions, sdc, crossings, coverage, gatesim, power, macros, rtl,
-  lvs, mutants, drc, levels and goals pass. Drc passes with the project's own Metal1 to Metal5 fill
-  (flow/alwar_rx/metal_fill.py) and the rails cut short of the memories. Every hold, recovery, slew
-  and clock slew item is met in both modes.
+- Partition (rx-eco-4, rebuilt as rx-full-5): SIGNOFF PASS in full with --record, 0 DRC, LVS clean,
+  IR drop 0.12%, 54.8 mW.
+- Top (top-full-5 and top-full-5b): lock, design, size, placement, antenna, structure, parasitics,
+  corners, equiv, constrained, clocks, bench, grid, exceptions, sdc, crossings, coverage, gatesim,
+  power, macros, rtl, lvs, mutants, drc and goals pass. Every hold, recovery, capacitance and clock
+  slew item is met in both modes.
+- Every flow stage of both levels runs through scripts/stage.py, so a stage is redone when the
+  content of what it reads changes (sources, settings, hooks, the scripts its rule calls, the
+  partition's views) and kept otherwise, whatever the dates. In a clean clone a second `make
+  rx_channel-place` kept all three stages, and an edit to the floorplan hook made floorplan and
+  placement run again.
 - The project's own reports (scripts/reports, `make reports`), each rejecting its bad inputs. On the
-  top they pass scan shift through all eight chains, result pin spread, lane spread and insertion,
-  channels and die ratio (runs/reports/top4_summary.txt).
-- CI (`make ci`): CI PASS in 731 s on a clean clone of ab9af49 with an empty HOME.
+  top they pass scan shift through all eight chains, functional flat hold, result pin spread, lane
+  spread and insertion, core_clk insertion, channels and die ratio (runs/reports/top5_summary.txt).
+- CI (`make ci`): CI PASS in 772 s on a clean clone of 85c9b32 with an empty HOME.
 
 Open:
 
-- Top setup (top-full-4): -0.625 ns at slow on 42 endpoints (TNS -9.97 ns): the interval's frame
-  index to its channel mask, the rotation's 34-bit sums (a carry chain of about 50 gate levels) and
-  the bank 3 write data. Two ECO rounds took it from -1.807 ns (runs/alwar_rx/route4.rst, eco.rst).
-- One capacitance pin: bank 2's A_DOUT[61] at 65.7 fF against 64.
-- Top IR drop 2.358% on VDD against the top's 2% share; with the partition's 0.118% the total is
-  2.48%, within the specification's 3%. TopMetal2 runs east to west and meets the ring only at its
-  sides, so the east half is fed along 1.3 mm of the 10 um ring. A wide TopMetal2 feed over the
-  north and south strips needs a new floorplan run and was not tried.
+- Top setup (top-full-5): -0.654 ns at slow on 54 endpoints (TNS -11.16 ns): the rotation's 34-bit
+  sums and bank 2's write data. Two ECO rounds took it from -1.999 ns. The fourth route ended at
+  -0.625 ns on 42 endpoints with the same rounds.
+- Two slew pins at slow (2.545 and 2.543 ns against 2.507).
+- Top IR drop 4.764% on VDD against the top's 2% share (top-full-5b); with the partition's 0.118% the
+  total is over the specification's 3%. The south half of the die is 40 to 57 mV down. The fourth
+  route, with 8 um TopMetal2 straps, read 2.358%. A like-for-like check (the fifth route's database
+  with 8 um straps) lost the grid's connectivity and gave no figure.
 - The routing check counts the kit's bond pads (TopMetal2 only) as routing above TopMetal1 ('tool:'
-  row, tried again with signoff 1.6d); the flow's wire length per layer (0 um of signal wire on
-  TopMetal2) stands in.
+  row, tried again with signoff 1.6d on the fifth route); the flow's wire length per layer (0 um of
+  signal wire on TopMetal2) stands in.
 - Project reports on the top that miss (rows without a colon in signoff/pending): flat setup
-  -0.927 ns, flat hold -0.0005 ns functional and -3.798 ns in shift mode on the lane inputs (the
-  capture flops take core_clk through the partition's scan clock mux after the top's trunk), lane
-  window setup -0.089 ns (lane 0) and -0.002 ns (lane 2) at slow, core_clk insertion 6.013 ns
-  against 6.0 and skew 1.648 ns against 0.7.
+  -0.919 ns, shift-mode flat hold -3.340 ns at slow on the lane inputs (the capture flops take
+  core_clk through the partition's scan clock mux after the top's trunk), lane window setup at slow
+  (lane 0 -0.097 ns, lane 2 -0.015, lane 3 -0.003), core_clk skew 1.467 ns against 0.7, and the top's
+  share of the static drop.
 - The map stays locked after a stop when a start met a map write (interface, start, stop and
   restart); only a chip reset recovers. This is a design weakness found by a top run.
-- scripts/stage.py is not called by the level rules, so the flow's stages are redone by date, not by
-  content. The top's figures were not reproduced by a rebuild from a clean clone.
+- The closing rounds and the partition's timing views are still redone by their make rules' dates,
+  not by stage.py.
 
 ## Targets and results
 
@@ -87,22 +103,22 @@ Open:
 |---|---|---|---|
 | Setup at slow, core_clk 7.5 ns, partition | WNS >= 0 at sign-off | +0.292 ns func, +13.9 ns shift | rx-eco-4 |
 | Hold, partition | >= 0 at every corner | +0.031 ns (fast, both modes) | rx-eco-4 |
-| Setup at slow, top | WNS >= 0 | -0.625 ns (42 endpoints, TNS -9.97 ns) after two ECO rounds; -1.807 ns before | top-full-4, top-close-1 |
-| Hold, top | >= 0 | +0.048 ns, met at every corner in both modes; -0.612 ns before the rounds | top-full-4, top-close-1 |
+| Setup at slow, top | WNS >= 0 | -0.654 ns (54 endpoints, TNS -11.16 ns) after two ECO rounds; -1.999 ns before | top-full-5, top-close5-1 |
+| Hold, top | >= 0 | +0.055 ns, met at every corner in both modes; -0.813 ns before the rounds | top-full-5, top-close5-1 |
 | Throughput | no dropped frame | 0 dropped frames | bench workload, a2c8d35 |
 | Record time | about 2,050 cycles, goal 2,080 | 2,056 core cycles | bench workload, a2c8d35 |
-| Lane window | slack >= 0, spread <= 0.5 ns, insertion <= 3.5 ns | partition window +0.262 ns at slow; from the pads, setup slack -0.089 ns (lane 0) at slow, spread at most 0.389 ns, insertion at most 1.408 ns | rx-eco-4, top-full-4 database (reports) |
-| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat | 6.013 ns, skew 1.648 ns at slow (2.618 ns and 0.626 ns at fast) | top-full-4 database (reports) |
+| Lane window | slack >= 0, spread <= 0.5 ns, insertion <= 3.5 ns | partition window +0.262 ns at slow; from the pads, setup slack -0.097 ns (lane 0) at slow, spread at most 0.392 ns, insertion at most 1.390 ns | rx-eco-4, top-full-5 database (reports) |
+| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat | 5.556 ns, skew 1.467 ns at slow (2.395 ns and 0.569 ns at fast) | top-full-5 database (reports) |
 | core_clk in the partition | insertion 2.5 ns | 2.25 ns at the latest flop, skew 0.33 ns, port skew 0.18 ns | rx-eco-4 (reports, sign-off) |
-| Result pin spread <= 0.6 ns | both edges | 0.540 ns slow, 0.470 ns fast | top-full-4 database (reports) |
+| Result pin spread <= 0.6 ns | both edges | 0.541 ns slow, 0.471 ns fast | top-full-5 database (reports) |
 | Partition utilization | 53% | 52.52% (report), 55.7% by sign-off's count with taps and fill | rx-eco-4 |
-| Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | top-full-4 database (reports) |
-| Die ratio | 1.6:1 | 4,368 x 2,730 um = 1.600 | top-full-4 database (reports) |
-| Static IR drop | <= 3% (1.0% partition, 2.0% top) | VDD 0.118% partition, 2.358% top, 2.477% in all; VSS 1.904% in all | rx-eco-4, top-full-4 |
-| DRC, LVS | clean | clean at both levels (main rules at the top) | rx-eco-4, top-full-4 |
+| Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | top-full-5 database (reports) |
+| Die ratio | 1.6:1 | 4,368 x 2,730 um = 1.600 | top-full-5 database (reports) |
+| Static IR drop | <= 3% (1.0% partition, 2.0% top) | VDD 0.118% partition, 4.764% top (fourth route: 2.358%) | rx-eco-4, top-full-5b (top-full-4) |
+| DRC, LVS | clean | clean at both levels (main rules at the top) | rx-full-5, top-full-5b |
 | Cells, partition | about 16,000 | 34,204 synthesized, 27,890 logic cells | rx-eco-4 |
 | Cells, top without partitions | about 17,000 | 31,688 logic cells at QUEUE_DEPTH 2 | top-place-2 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN (four checks in signoff/pending) | rx-eco-4, top-full-4 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top: slack, electrical, ir and routing open (signoff/pending), every other check passes | rx-full-5, top-full-5 and top-full-5b |
 
 The die outline follows from the partition outline (1,760.16 x 680.4 um at 53% utilization), the
 pad rows and the 1.6:1 ratio: 4,368 x 2,730 um, 11,924,640 um2 (doc/spec.rst, floorplan).
