@@ -72,7 +72,7 @@ Closed:
 - The project's own reports (scripts/reports, `make reports`), each rejecting its bad inputs. On the
   top they pass scan shift through all eight chains, functional flat hold, result pin spread, lane
   spread and insertion, core_clk insertion, channels and die ratio (runs/reports/top5_summary.txt).
-- CI (`make ci`): CI PASS in 772 s on a clean clone of 85c9b32 with an empty HOME.
+- CI (`make ci`): CI PASS in 664 s on a clean clone of 86cfdf9 with an empty HOME.
 
 Open:
 
