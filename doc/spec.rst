@@ -901,6 +901,14 @@ The add runs from the registered read data through a 32-bit adder to the memory'
 cycle. The write data setup of the macro is negative (-0.4 to -0.9 ns at slow), so the adder gets most of
 the 7.5 ns. This path cannot be pipelined, because the write is fixed two cycles after the read.
 
+The lower 16 bits are a conditional-sum adder of four-bit blocks. Every block above the first adds both
+ways, with a carry in of 0 and of 1, and the carry out of the block below only selects, so the path holds
+one four-bit add and three selects. The upper half is picked from its increment, its decrement and
+itself by that carry and the bin's sign, and the increment and decrement are built from four-bit blocks
+the same way. A plain carry chain mapped by the top's synthesis took 4.16 ns at slow from the read data
+flop to the write pins before wires, and this adder takes 2.98 ns (run bank-add-1). ``make
+formal-bank-add`` proves the bank equivalent to the carry-chain version register by register.
+
 Lane capture window
 ~~~~~~~~~~~~~~~~~~~
 

@@ -38,16 +38,60 @@ module bank_update (
   logic [31:0] sum_real;
   logic [31:0] sum_imag;
 
-  // The add of the read data to the write pins has one cycle and cannot be pipelined. The
-  // upper half of the sum is picked from three precomputed values by the lower carry and
-  // the bin sign, so only a 16-bit carry chain and one select stand in the path.
+  // The add of the read data to the write pins has one cycle and cannot be pipelined, because
+  // the write is fixed two cycles after the read. The upper half of the sum is picked from three
+  // precomputed values by the lower carry and the bin sign. The lower half is a conditional-sum
+  // adder of four-bit blocks: each block above the first adds both ways, with carry in 0 and 1,
+  // and the block carries only select, so the path is one four-bit add and three selects instead
+  // of a sixteen-bit carry chain. The increment and decrement of the upper half are built the
+  // same way from four-bit blocks.
+  function automatic logic [4:0] add4(input logic [3:0] a, input logic [3:0] b, input logic c);
+    return {1'b0, a} + {1'b0, b} + {4'd0, c};
+  endfunction
+
+  function automatic logic [16:0] add16(input logic [15:0] a, input logic [15:0] b);
+    logic [4:0]  block_c0;
+    logic [4:0]  block_c1;
+    logic        carry;
+    logic [16:0] result;
+    block_c0 = add4(a[3:0], b[3:0], 1'b0);
+    result[3:0] = block_c0[3:0];
+    carry = block_c0[4];
+    for (int k = 1; k < 4; k++) begin
+      block_c0 = add4(a[4*k +: 4], b[4*k +: 4], 1'b0);
+      block_c1 = add4(a[4*k +: 4], b[4*k +: 4], 1'b1);
+      result[4*k +: 4] = carry ? block_c1[3:0] : block_c0[3:0];
+      carry = carry ? block_c1[4] : block_c0[4];
+    end
+    result[16] = carry;
+    return result;
+  endfunction
+
+  // a + 1 and a - 1: each block steps when every lower block is all ones (all zeros).
+  function automatic logic [15:0] step16(input logic [15:0] a, input logic down);
+    logic [15:0] x;
+    logic [3:0]  block_full;
+    logic        carry;
+    logic [15:0] result;
+    x = down ? ~a : a;
+    for (int k = 0; k < 4; k++)
+      block_full[k] = &x[4*k +: 4];
+    for (int k = 0; k < 4; k++) begin
+      carry = 1'b1;
+      for (int j = 0; j < k; j++)
+        carry = carry & block_full[j];
+      result[4*k +: 4] = carry ? x[4*k +: 4] + 4'd1 : x[4*k +: 4];
+    end
+    return down ? ~result : result;
+  endfunction
+
   function automatic logic [31:0] add_bin(input logic [31:0] sum, input logic [15:0] value);
     logic [16:0] low;
     logic [15:0] high;
-    low = {1'b0, sum[15:0]} + {1'b0, value};
+    low = add16(sum[15:0], value);
     case ({low[16], value[15]})
-      2'b10:   high = sum[31:16] + 16'd1;
-      2'b01:   high = sum[31:16] - 16'd1;
+      2'b10:   high = step16(sum[31:16], 1'b0);
+      2'b01:   high = step16(sum[31:16], 1'b1);
       default: high = sum[31:16];
     endcase
     return {high, low[15:0]};
