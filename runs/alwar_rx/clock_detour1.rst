@@ -1,0 +1,54 @@
+Top clock tree detours round the memories (clock-detour-1)
+==========================================================
+
+After the closing round's gated-branch trim (top-full-7, a copy of rel-1's routed database), core_clk
+skew at slow was still 1.328 ns over both levels. The partitions' registers lie between 4.090 and
+4.477 ns, and the top's registers from 4.283 to 5.418 ns. Of 5,431 top clock pins, 4,811 arrive
+between 4.35 and 4.85 ns, and a tail of about 400 between 4.9 and 5.42 ns. The tail consists of whole
+leaf groups of eight in the correction, the rotation, the register file and, less late, the banks'
+read data registers (``arrivals.tcl`` on sign-off's slow parasitics of top-full-7).
+
+Tracing the latest pins back to the clock port (``trace.tcl``) shows where the time goes. Every stage
+of the tree is a buf_16 and takes 0.11 to 0.16 ns, except a few that take three to four times that::
+
+    u_correction.term_q[0][15] (5.400 ns)
+      clkbuf_2_2_2 3.105 -> clkbuf_2_2_3 3.412     0.307 ns
+      clkbuf_4_8_0 3.937 -> clkbuf_4_8_1 4.319     0.382 ns
+      clkbuf_5_16_0 4.459 -> clkbuf_5_16_1 4.956   0.497 ns
+    u_accumulator.u_bank3.read_data[15] (4.983 ns)
+      clkbuf_5_27_0 3.947 -> clkbuf_5_27_1 4.269   0.322 ns
+      clkbuf_7_110_0 4.527 -> leaf 4.983           0.456 ns
+
+Those are the nets whose parent and child buffers sit on either side of a memory row. The router takes
+them round the memory's end instead of over it. ``clknet_4_8_0`` joins two buffers 204 um apart
+(3,088, 1,307 and 3,085, 1,103 um) across correction memory 0, and its wire runs east on Metal5 to the
+memory's far end at x = 3,823 um, down Metal4 and back, 1,662 um in all. The earliest registers' branch,
+in the west, has no such stage (clkbuf_4_0_0 to 4_0_1: 179 um of wire for 170 um). ``detours.tcl``
+finds 23 clock nets of the top whose routed length is over twice their pins' half perimeter plus
+100 um:
+
+====================================  =====  ============  ==========
+Net                                   sinks  pins (um)     routed (um)
+====================================  =====  ============  ==========
+clknet_1_0_2 (partition branches)     3      1,325.7       3,641.1
+clknet_1_1_1 (partition branches)     1      117.4         1,738.3
+clknet_5_16_0                         1      206.1         1,777.6
+clknet_4_8_0                          1      207.5         1,661.8
+clknet_5_27_0                         1      193.2         1,212.1
+clknet_2_2_2                          1      240.2         1,003.9
+clknet_7_99_0                         6      303.5         1,789.8
+clknet_7_110_0                        5      432.0         1,436.0
+16 other leaf-level nets              5-7    295 to 639    794 to 1,685
+====================================  =====  ============  ==========
+
+The memories obstruct Metal1 to Metal4 only. Over a memory the one vertical layer left is TopMetal1,
+which the clock may use (``-clock Metal3-TopMetal1``) and which the global route left at 0.55% use
+(rel-1, ``5_1_grt.log``). Only a handful of its guides cross a memory row. Why the router
+prefers a detour of over a millimetre is not known yet. An incremental global route of the 23 nets on
+the routed database (scratch script, not kept) produced no guides for them, so that experiment
+decided nothing.
+
+What a fix must do: no tree stage may span a memory row unless its wire is planned. Either the tree
+builder keeps each stage on one side of a row and crosses only in the 40 um channels between memories,
+or the crossing stages are routed first, on TopMetal1, before the signal nets. Either is a change of the
+tree stage and needs a new top run; it is not in rel-2.
