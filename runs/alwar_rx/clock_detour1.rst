@@ -43,12 +43,34 @@ clknet_7_110_0                        5      432.0         1,436.0
 
 The memories obstruct Metal1 to Metal4 only. Over a memory the one vertical layer left is TopMetal1,
 which the clock may use (``-clock Metal3-TopMetal1``) and which the global route left at 0.55% use
-(rel-1, ``5_1_grt.log``). Only a handful of its guides cross a memory row. Why the router
-prefers a detour of over a millimetre is not known yet. An incremental global route of the 23 nets on
-the routed database (scratch script, not kept) produced no guides for them, so that experiment
-decided nothing.
+(rel-1, ``5_1_grt.log``), with no overflow on any layer at the end.
 
-What a fix must do: no tree stage may span a memory row unless its wire is planned. Either the tree
-builder keeps each stage on one side of a row and crosses only in the 40 um channels between memories,
-or the crossing stages are routed first, on TopMetal1, before the signal nets. Either is a change of the
-tree stage and needs a new top run; it is not in rel-2.
+The clock nets routed alone go straight. ``clock_only.tcl`` holds every other signal net back as
+special and runs the global router on rel-1's tree database (``4_cts.odb``, 1,384 clock nets, same
+settings as the flow's route stage). ``guide_length.py`` on its guides:
+
+====================  ===============  ================
+Net                   with all nets    clock nets alone
+====================  ===============  ================
+clknet_4_8_0          1,663 um         338 um
+clknet_5_16_0         1,771 um         259 um
+clknet_2_2_2          1,001 um         252 um
+clknet_1_1_1          1,764 um         122 um
+clknet_7_99_0         1,836 um         338 um
+clknet_7_110_0        1,462 um         756 um
+====================  ===============  ================
+
+So the detours come from the signal nets, which take the few paths across a memory row (the 40 um
+channels between memories and the partly free Metal4 over a memory's edge) during the router's early
+iterations, while a clock net gets no priority. Once the overflow is gone nothing routes the clock
+back. Two ways to route the clock first were tried in a scratch session on the same database. An
+incremental route of the held-back signal nets after the clock-only route stops the router with a
+segmentation fault in ``GlobalRouter::addDirtyNet``, because those nets were never in its net list.
+Rerouting the 23 nets incrementally on the routed database left them without guides. Neither decided
+anything.
+
+What a fix must do: the tree's stages across a memory row must be routed before the signal nets and
+kept. One way is a clock pre-route in the route stage's first hook (global and detailed route of the
+clock nets alone, which then stay fixed while the signal nets are routed), another is a tree that
+keeps every stage on one side of a row and crosses only in planned channels. Either is a change of
+the tree or route stage and needs a new top run. It is not in rel-2.
