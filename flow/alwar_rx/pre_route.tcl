@@ -112,7 +112,12 @@ global_connect
 # Routing capacity
 # Metal2 and Metal3 carry the pin access, so they are held back for the detailed router. With
 # 0.15 above them as well, Metal5 overflowed in a few places (24 edges) at 18% use overall, and
-# with 0.5 on Metal3 one Metal3 edge at the west end of the bank rows was one track over.
+# with 0.5 on Metal3 one Metal3 edge at the west end of the bank rows was one track over. With
+# the conditional-sum banks, 0.45 on Metal3 left 89 edges over after 30 rounds (rel-2), all on
+# horizontal layers at the ends of the bank rows and beside the map memory, and the overflow was
+# still moving (316, 302, 331, 114, 89 at every fifth round), so Metal3 gives up less and the
+# router gets more rounds.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 10 -verbose"
