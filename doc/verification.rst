@@ -387,6 +387,12 @@ restart) and fails at step 403. That fixed run can hide a failure of a bad copy 
 Without any helpers, in runs outside CI, ``m1_bad`` failed at the outputs at step 27, and
 ``m1_data_bad`` and ``m2_bad`` at step 549. ``make formal`` runs all seven cases in about 21 s in CI.
 
+The sum banks' conditional-sum adder (a778b4e) is proved equal to the carry-chain bank it replaced by
+``make formal-bank-add``. Yosys pairs every register and memory pin bit of ``bank_update`` with the
+reference copy in ``tests/formal/bank_update_reference.sv`` and proves all 329 pairs equal by
+induction (``equiv_simple -seq 2``), in under a second. The same proof on a copy whose top block of
+the lower half ignores its carry in leaves 8 bits unproven and fails, as the target requires.
+
 The RTL batch after the fifth route added two proofs by k-induction (SymbiYosys with yices): the new
 interval control equal to the previous one in every output and register from reset, and the map
 table's rule that ``kept_full`` equals ``kept_count == 128`` and that no write step and no count change
@@ -504,9 +510,21 @@ mutant run the drawn mutant was this line's ``in_flight == 2'd0`` stuck at 0, wh
 effect, and ``start_write`` caught it. Since the batch, an accepted start refuses a write step in its
 own cycle, so every walk reads exactly 128 kept entries. The release run (rel-1, ``make signoff`` on
 RTL ffd21af) drew the same mutant (number 105, control set) and no run caught it, so it now survives
-at the top. By the reasoning above it cannot change the outputs while every walk reads 128 kept
-entries, but that has not been proved, and no run has been written that reaches a walk over fewer
-entries. The survivor stays listed until a proof or a catching run exists.
+at the top. ``make formal`` now proves it equivalent (case ``walk``, SymbiYosys with yices, one-step
+k-induction, about 100 s on one core). The miter (``tests/formal/walk_miter.sv``) runs the interval
+control, the map table and the map walk (``walk_part.sv``) next to a copy whose walk carries the
+mutant, with one shared model of the map memory, and compares every output of that part in every
+cycle. Its helper assertions tie the kept count to ghost counts of the kept entries, keep the map
+locked under every walk and show that a walk at its last position with nothing in flight has found
+128 entries. They are all proved, none assumed. Three environment assumptions are stated at the top of
+the miter: the reset is low in the first step, an SPI map access holds its request and data until the
+cycle after its acknowledge, and ``rec_done`` comes only after 128 pairs have left the walk FIFO
+since the last one. The last two are read from ``spi_slave`` and ``gather`` and not proved. Without
+the third the induction fails, since a gather that finished early could unlock the map under a
+running walk. The bad case ``walk_bad`` (the same test replaced by 1) must fail and does, at step
+1,422 of a fixed run in which a walk reaches position 256 with two reads in flight and 127 entries
+found, so its 128th pair is never queued. The mutant is still drawn by the tool's own mutant run,
+which does not read these proofs, so it shows there as a survivor.
 
 Four-state reset check
 ----------------------

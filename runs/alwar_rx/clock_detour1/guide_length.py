@@ -1,6 +1,6 @@
 # Guide length and layers of the nets listed in a detours.tcl output (argument 2) in a guide file (argument 1)
 import sys
-names=[l.split()[0] for l in open('sys.argv[2]')]
+names=[l.split()[0] for l in open(sys.argv[2])]
 txt=open(sys.argv[1]).read().split('\n')
 i=0; res={}
 while i<len(txt):
