@@ -528,3 +528,54 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 0 (drc passes), LVS clean
      - 795504
      - alwar_rx/release1.rst
+   * - bank-add-1
+     - one sum bank
+     - a778b4e (bank_update.sv alone)
+     - synthesis with the top's settings, paths from the read data flops to the write pins at slow
+       without wires: 4.16 ns with the carry chain, 3.21 ns with prefix carries, 2.98 ns with the
+       conditional sum (kept)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - alwar_rx/bank_add1.rst
+   * - clock-detour-1
+     - alwar_rx
+     - ffd21af (top-full-7's database)
+     - analysis: 23 clock tree nets routed round a memory's end (up to 1,778 um of wire for 206 um of
+       pins); routed alone, the same nets cross straight
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - alwar_rx/clock_detour1.rst
+   * - rel-2-route-1
+     - alwar_rx
+     - a778b4e
+     - ``make signoff NUM_CORES=12`` on a clean clone: partition rebuilt as in rel-1, top setup met
+       after the tree (+0.031 ns, 0 failing endpoints against -0.570 ns on 44 in rel-1); global route
+       stopped with 89 edges over (GRT-0116) after 30 rounds, 6.00 m of wire against 4.61 m in rel-1
+     - +0.031 (after the tree)
+     - 0.0
+     - +0.100 (after the tree)
+     - 89
+     - -
+     - -
+     - alwar_rx/release2.rst
+   * - rel-2-route-2
+     - alwar_rx
+     - c7748ad (same layout up to the tree)
+     - route stage resumed with Metal3 at 0.40 and 100 rounds: no overflow after 56 rounds, 5.47 m of
+       wire; hold on global-route parasitics -2.624 ns (TNS -415 ns, 1,526 endpoints), setup -4.938 ns
+       on 640 after repair; stopped during hold repair, not routed
+     - -4.938 (global route)
+     - -472.2
+     - -2.211 after 1,520 rounds
+     - 0
+     - -
+     - -
+     - alwar_rx/release2.rst

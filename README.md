@@ -24,7 +24,8 @@ full sign-off of both levels, the project's reports and the hand-off views
 (runs/alwar_rx/release1.rst, sign-off lines in runs/alwar_rx/release1_signoff.txt). The figures below
 are that run's unless a row names another. The commits after b9a949b add the gated-branch trim to the
 closing round (0d91f51, measured on a copy of the release's database as top-trim-1 and top-full-7, not
-part of the release) and records and documents.
+part of the release), the changes listed below (bank adder, mutant proof, route settings), records
+and documents. The CI result of the latest landing is given at the end of this section.
 
 - Partition `rx_channel`: **SIGNOFF PASS** (29 checks; setup +0.292 ns, hold +0.031 ns, drc and lvs
   clean, static drop 0.122%).
@@ -52,20 +53,35 @@ gate in excess of what the routed database needs (0d91f51). On a copy of the rel
 and 0.728 ns at fast, setup to -1.216 ns on 26 endpoints and shift hold to -0.005 ns, with the same
 sign-off verdict (OPEN, 28 checks pass).
 
+Since the release, main carries these changes, none of them in a routed database yet:
+
+- The sum banks add with a conditional-sum adder of four-bit blocks (a778b4e): 2.98 ns from the read
+  data flops to the write pins at slow before wires, against 4.16 ns for the carry chain (bank-add-1).
+  `make formal-bank-add` proves the bank equal to the old one register by register.
+- The top's surviving mutant (`rtl/map_walk.sv:69`) is proved equivalent by `make formal` (case
+  `walk`, b0564b9) under three stated assumptions about the SPI port, the reset and the gather.
+- The top's route stage gives Metal3 an adjustment of 0.40 and the router 100 rounds (c7748ad).
+
+A second `make signoff NUM_CORES=12` (rel-2, runs/alwar_rx/release2.rst) started from a clean clone of
+a778b4e. Its partition came out as in rel-1, and the top met setup after the clock tree (+0.031 ns,
+against -0.570 ns in rel-1). Its global route stopped on congestion (89 edges over). Resumed on
+c7748ad, it routed without overflow, but the clock wires moved by the congestion rounds put hold at
+-2.6 ns on global-route parasitics, and the run was stopped in hold repair. Release 1.0 stands.
+
 Open work:
 
-- Bank write data. The read path (memory to read data flops) and the write path (read data through the
-  add to the write pins) of three of the four bank memories both miss on the flow's database, so skew
-  cannot trade one against the other; the read data flop and the adder sit between the memory and the
-  gather, which also takes the read data. The fix is a change of the RTL (the gather fed one register
-  later, the flop and add held at the pin row) and is not made (runs/alwar_rx/release1.rst).
-- core_clk skew: the top's ungated registers lie up to 0.94 ns after the partitions' latest even after
-  the trim (budget 0.25 ns).
+- Bank write data: the new adder is not yet in a routed layout. The read data flops still sit up to
+  1.5 mm from bank 1's pins after placement, pulled by the gather.
+- core_clk skew and the route: the late leaf groups of the top sit behind tree stages that span a memory
+  row. The router takes those nets round the memory's end, up to 1.8 mm of wire for 0.2 mm between the
+  buffers, while routed alone they go straight (runs/alwar_rx/clock_detour1.rst). The tree's crossings
+  must be routed before the signal nets. That is the next change of the route stage.
 - The second closing round's open net on the partition tree's root (cause in the incremental router).
-- The mutant of `rtl/map_walk.sv:69` survives at the top (neither proof nor catching run).
 - Electrical pins and shift hold: after the trim, the second round left no open net and its layout
   meets shift hold and all but one slew pin (bank 0 A_DIN[15], 0.608 ns against 0.595 ns), with setup
   -1.351 ns on 13 endpoints (top-full-8, runs/alwar_rx/release1.rst). That round is not in the release.
+
+CI: `bash .ci/run` on a clean clone of CI_COMMIT with an empty HOME: CI_RESULT.
 
 ## Targets and results
 
@@ -101,7 +117,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the formal proof of the partition survivor (`make formal`), `signoff run --early` on the placed
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the formal proofs of the surviving mutants of both levels (`make formal`) and of the bank adder (`make formal-bank-add`), `signoff run --early` on the placed
 partition and on the synthesized top, the partition's flow through placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan
 and scan check (scripts/check_floorplan.tcl) with its bad cases, and the four-state reset check
