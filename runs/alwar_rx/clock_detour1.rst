@@ -74,3 +74,14 @@ kept. One way is a clock pre-route in the route stage's first hook (global and d
 clock nets alone, which then stay fixed while the signal nets are routed), another is a tree that
 keeps every stage on one side of a row and crosses only in planned channels. Either is a change of
 the tree or route stage and needs a new top run. It is not in rel-2.
+
+A clock pre-route was then tried in scratch sessions on the same tree database, with the scripts kept
+here. Step 1 (``preroute_clock.tcl``: pin access, global and detailed route of the 1,384 clock nets
+alone) took four minutes and gave the straight guides above. Step 2 (``preroute_signals.tcl``: the
+clock nets held as special, pin access and a global route of every signal net with the route stage's
+adjustments and 100 rounds) ended with 703 edges over (GRT-0116), most of them in the pad ring
+(y below 120 um and above 2,620 um), where the flow's own route has none. The step does not yet set up
+what the flow's route stage does for the pad nets, so it decided nothing about the core. Pin access run
+with the clock nets already special stops with DRT-0300, and without a second pin access the detailed
+router stops on the pad nets' guides (DRT-0218). These are the next things to sort out before the
+pre-route goes into the route stage.
