@@ -579,3 +579,16 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - -
      - -
      - alwar_rx/release2.rst
+   * - clock-preroute-1
+     - alwar_rx
+     - ffd21af (rel-1's tree database)
+     - scratch trial: clock nets routed alone first and held while the signal nets route; no overflow
+       after 17 rounds, detailed route clean; core_clk skew 0.764 ns and insertion 4.450 ns at slow
+       against 1.676 and 5.656 ns for rel-1's own route of the same tree (same extraction and report)
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router's count)
+     - -
+     - alwar_rx/clock_detour1.rst

@@ -1,5 +1,5 @@
-Top clock tree detours round the memories (clock-detour-1)
-==========================================================
+Top clock tree detours round the memories (clock-detour-1, clock-preroute-1)
+============================================================================
 
 After the closing round's gated-branch trim (top-full-7, a copy of rel-1's routed database), core_clk
 skew at slow was still 1.328 ns over both levels. The partitions' registers lie between 4.090 and
@@ -75,13 +75,42 @@ clock nets alone, which then stay fixed while the signal nets are routed), anoth
 keeps every stage on one side of a row and crosses only in planned channels. Either is a change of
 the tree or route stage and needs a new top run. It is not in rel-2.
 
-A clock pre-route was then tried in scratch sessions on the same tree database, with the scripts kept
-here. Step 1 (``preroute_clock.tcl``: pin access, global and detailed route of the 1,384 clock nets
-alone) took four minutes and gave the straight guides above. Step 2 (``preroute_signals.tcl``: the
-clock nets held as special, pin access and a global route of every signal net with the route stage's
-adjustments and 100 rounds) ended with 703 edges over (GRT-0116), most of them in the pad ring
-(y below 120 um and above 2,620 um), where the flow's own route has none. The step does not yet set up
-what the flow's route stage does for the pad nets, so it decided nothing about the core. Pin access run
-with the clock nets already special stops with DRT-0300, and without a second pin access the detailed
-router stops on the pad nets' guides (DRT-0218). These are the next things to sort out before the
-pre-route goes into the route stage.
+A clock pre-route was then tried in scratch sessions on the same tree database (rel-1's
+``4_cts.odb``), with the scripts kept here:
+
+1. ``special_nets.tcl`` lists the nets that the flow itself holds as special (the 103 pad nets).
+2. ``preroute_clock.tcl`` holds every other signal net back as special and runs pin access, global and
+   detailed route of the 1,384 clock nets alone (four minutes at 2 threads).
+3. ``preroute_signals.tcl`` releases the signal nets (not the pad nets), runs pin access, holds the
+   routed clock nets as special through a global route of the signal nets with the route stage's
+   settings (Metal3 at 0.40, up to 100 rounds), releases them and runs the detailed route of all
+   (12 threads).
+4. ``extract.tcl`` extracts the routed top with the platform's rules and writes its netlist, and
+   ``scripts/reports/core_clock.tcl`` reports the clock with the partition of rel-1.
+
+The signal route reached no overflow after 17 rounds (3.97 m of signal wire), and the detailed route
+ended with no violation (3.37 m of wire in all). Four clock nets are still over twice their pins' half
+perimeter, and milder (the longest clknet_7_109_0, 1,604 um for 635 um), against 23. For comparison,
+rel-1's own routed database from the same tree (``5_route.odb``, the flow's route with its repair)
+went through the same extraction and report:
+
+===============================  ==================  ==================  ==========
+core_clk at slow (flat, flops)   flow route (rel-1)   clock pre-routed    limit
+===============================  ==================  ==================  ==========
+top registers                    4.146 to 5.656 ns    3.685 to 4.450 ns
+partition registers              3.980 to 4.364 ns    3.818 to 4.182 ns
+skew                             1.676 ns             0.764 ns            0.7 ns
+insertion                        5.656 ns             4.450 ns            6.0 ns
+top outside the partitions       1.292 ns             0.400 ns            0.25 ns
+branch mismatch                  0.062 ns             0.038 ns            0.10 ns
+===============================  ==================  ==================  ==========
+
+Neither has the closing round's gated-branch trim, whose target (the result FIFO's gated registers)
+is the latest on the flow's route and no longer on the pre-routed one, where the latest is ungated
+(``u_accumulator.u_pop.frame_position[3]``). The trial leaves out what the route stage does besides
+routing (rails cut at the macros, the ``scan_mode`` repair, antenna diodes, the repair on global-route
+parasitics), so it shows the clock, not timing or sign-off. Pin access with the clock nets already
+special stops with DRT-0300, so the clock nets are made special only after it. Releasing the pad nets
+with the others put 703 edges over in the pad ring, which is why step 1 keeps their list.
+
+The pre-route is the fix for the tree's detours, and it goes into the route stage's first hook next.

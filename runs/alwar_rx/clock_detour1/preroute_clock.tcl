@@ -18,8 +18,4 @@ pin_access
 global_route
 detailed_route -verbose 0
 puts "clock nets routed"
-write_db /tmp/clock_preroute.odb
-foreach net $signals { $net clearSpecial }
-foreach net $clocks { $net setSpecial }
-global_route -congestion_report_file /tmp/clock_preroute_congestion.rpt
-write_guides $::env(GUIDE)
+write_db $::env(STEP1_DB)

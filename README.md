@@ -74,8 +74,10 @@ Open work:
   1.5 mm from bank 1's pins after placement, pulled by the gather.
 - core_clk skew and the route: the late leaf groups of the top sit behind tree stages that span a memory
   row. The router takes those nets round the memory's end, up to 1.8 mm of wire for 0.2 mm between the
-  buffers, while routed alone they go straight (runs/alwar_rx/clock_detour1.rst). The tree's crossings
-  must be routed before the signal nets. That is the next change of the route stage.
+  buffers, while routed alone they go straight (runs/alwar_rx/clock_detour1.rst). In a scratch trial on
+  rel-1's tree database, the clock nets routed first and held while the signal nets routed gave a
+  skew of 0.764 ns and an insertion of 4.450 ns at slow, against 1.676 and 5.656 ns for rel-1's own
+  route of the same tree (clock-preroute-1). That pre-route goes into the route stage next.
 - The second closing round's open net on the partition tree's root (cause in the incremental router).
 - Electrical pins and shift hold: after the trim, the second round left no open net and its layout
   meets shift hold and all but one slew pin (bank 0 A_DIN[15], 0.608 ns against 0.595 ns), with setup
