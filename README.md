@@ -83,7 +83,7 @@ Open work:
   meets shift hold and all but one slew pin (bank 0 A_DIN[15], 0.608 ns against 0.595 ns), with setup
   -1.351 ns on 13 endpoints (top-full-8, runs/alwar_rx/release1.rst). That round is not in the release.
 
-CI: `bash .ci/run` on a clean clone of be79a86 with an empty HOME: CI PASS in 979 s (SIGNOFF_CORES=4). The commits after it change records and documents only.
+CI: `bash .ci/run` on a clean clone of 18c3ef8 with an empty HOME: CI PASS in 1,027 s (SIGNOFF_CORES=4). The commits after it change documents only.
 
 ## Targets and results
 
