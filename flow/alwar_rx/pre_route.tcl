@@ -1,4 +1,5 @@
-# Rails over the macros, scan_mode, antenna diodes at the partitions and routing capacity
+# Rails over the macros, scan_mode, antenna diodes at the partitions, routing capacity and the
+# clock pre-route
 
 set block [ord::get_db_block]
 
@@ -121,3 +122,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 10 -verbose"
+
+# Clock pre-route (clock_preroute.tcl): the clock network is routed before the signal nets.
+source $::env(PROJECT_DIR)/flow/alwar_rx/clock_preroute.tcl

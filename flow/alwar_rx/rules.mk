@@ -80,7 +80,7 @@ $(ALWAR_RX_LOGS)/4_2_shift_hold.log: $(ALWAR_RX_RESULTS)/4_1_cts.odb
 	mv $(ALWAR_RX_LOGS)/4_2_shift_hold.tmp.log $@
 
 alwar_rx-route: alwar_rx-cts
-	$(ALWAR_RX_STAGED) route $(ALWAR_RX_RESULTS) -- $(ALWAR_RX_ORFS) route
+	$(ALWAR_RX_STAGED) route $(ALWAR_RX_RESULTS) flow/alwar_rx/clock_preroute.tcl -- $(ALWAR_RX_ORFS) route
 
 # The chip GDS adds the seal ring, Activ and GatPoly fill (chip_gds.py), Metal1 to Metal5 fill
 # (metal_fill.py) and the kit's TopMetal fill to the flow's merged GDS.

@@ -1,0 +1,75 @@
+# Clock pre-route, sourced at the end of the route stage's first hook (pre_route.tcl)
+#
+# Routed together with the signal nets, the tree's stages that span a memory row went round the
+# memory's end (23 nets, up to 1.8 mm of wire for 0.2 mm of pins), since the signal nets take the
+# few crossings during the router's early rounds and nothing routes the clock back. Routed alone,
+# the same nets go straight (runs/alwar_rx/clock_detour1.rst). So the clock network is routed
+# first, global and detailed, while every other signal net is held back as special. The global
+# router then leaves these detailed-routed nets as they are (it routes no net that already has
+# detailed wires and counts their wires as used capacity), and the final detailed route keeps
+# them within their own guides.
+#
+# The global-route parasitics cover only nets with a global route, so the clock nets would be
+# timed without wire. Their wires are extracted here once, and every later
+# 'estimate_parasitics -global_routing' of the stage reads them back.
+
+set block [ord::get_db_block]
+
+# The clock network as the timer traces it, less the nets the flow already holds (pad nets).
+set ::alwar_clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  lappend ::alwar_clock_nets $net
+}
+if {[llength $::alwar_clock_nets] == 0} {
+  utl::error FLW 611 "No clock net found for the clock pre-route."
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {$net in $::alwar_clock_nets} {
+    continue
+  }
+  $net setSpecial
+  lappend held $net
+}
+utl::info FLW 612 "Clock pre-route: [llength $::alwar_clock_nets] clock nets, [llength $held] signal nets held back."
+
+pin_access
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/5_1_clock_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+foreach net $held {
+  $net clearSpecial
+}
+set unrouted 0
+foreach net $::alwar_clock_nets {
+  if {[$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr unrouted
+  }
+}
+utl::info FLW 613 "Clock pre-route: $violations violations, $unrouted clock nets without wire."
+if {$unrouted > 0} {
+  utl::error FLW 614 "Clock pre-route left $unrouted clock nets without wire."
+}
+
+# Parasitics of the clock wires for the stage's timing repair
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::alwar_clock_spef $::env(RESULTS_DIR)/5_1_clock_route.spef
+write_spef -nets [lmap net $::alwar_clock_nets {$net getName}] $::alwar_clock_spef
+
+if {[info commands ::alwar_estimate_parasitics] eq ""} {
+  rename ::estimate_parasitics ::alwar_estimate_parasitics
+  proc ::estimate_parasitics {args} {
+    ::alwar_estimate_parasitics {*}$args
+    if {"-global_routing" in $args} {
+      read_spef $::alwar_clock_spef
+    }
+  }
+}
