@@ -61,8 +61,44 @@ if {$unrouted > 0} {
 # Parasitics of the clock wires for the stage's timing repair
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# write_spef -nets stops with a segmentation fault on a list of this length, so the whole block is
+# written and the clock nets' sections are kept.
 set ::alwar_clock_spef $::env(RESULTS_DIR)/5_1_clock_route.spef
-write_spef -nets [lmap net $::alwar_clock_nets {$net getName}] $::alwar_clock_spef
+write_spef $::alwar_clock_spef.all
+set clock_names {}
+foreach net $::alwar_clock_nets {
+  dict set clock_names [$net getName] 1
+}
+set ids {}
+set kept 0
+set skipped 0
+set copy 1
+set input [open $::alwar_clock_spef.all]
+set output [open $::alwar_clock_spef w]
+while {[gets $input line] >= 0} {
+  if {[regexp {^\*D_NET\s+(\S+)} $line -> id]} {
+    set name [expr {[dict exists $ids $id] ? [dict get $ids $id] : $id}]
+    set copy [dict exists $clock_names $name]
+    if {$copy} { incr kept } else { incr skipped }
+  } elseif {[regexp {^(\*[0-9]+)\s+(\S+)$} $line -> id name]} {
+    dict set ids $id [regsub -all {\\(.)} $name {\1}]
+  }
+  if {$copy} {
+    puts $output $line
+  }
+  if {[string match {\*END*} $line]} {
+    set copy 1
+  }
+}
+close $input
+close $output
+file delete $::alwar_clock_spef.all
+utl::info FLW 615 "Clock wires extracted: $kept clock nets kept, $skipped other nets left out."
+if {$kept == 0} {
+  utl::error FLW 616 "Clock extraction holds none of the clock nets."
+} elseif {$kept != [llength $::alwar_clock_nets]} {
+  utl::warn FLW 617 "Clock extraction holds $kept of [llength $::alwar_clock_nets] clock nets; the others are timed without wire at global route."
+}
 
 if {[info commands ::alwar_estimate_parasitics] eq ""} {
   rename ::estimate_parasitics ::alwar_estimate_parasitics
