@@ -66,8 +66,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::alwar_clock_spef $::env(RESULTS_DIR)/5_1_clock_route.spef
 write_spef $::alwar_clock_spef.all
 set clock_names {}
+# Names are compared without their escapes, which the database and the SPEF write differently.
 foreach net $::alwar_clock_nets {
-  dict set clock_names [$net getName] 1
+  dict set clock_names [string map {\\ {}} [$net getName]] 1
 }
 set ids {}
 set kept 0
@@ -81,7 +82,7 @@ while {[gets $input line] >= 0} {
     set copy [dict exists $clock_names $name]
     if {$copy} { incr kept } else { incr skipped }
   } elseif {[regexp {^(\*[0-9]+)\s+(\S+)$} $line -> id name]} {
-    dict set ids $id [regsub -all {\\(.)} $name {\1}]
+    dict set ids $id [string map {\\ {}} $name]
   }
   if {$copy} {
     puts $output $line
