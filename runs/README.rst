@@ -592,3 +592,16 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 0 (router's count)
      - -
      - alwar_rx/clock_detour1.rst
+   * - rel-2-route-3
+     - alwar_rx
+     - c2d393b (same layout up to the tree)
+     - route stage with the clock network routed first (1,497 nets, 0 violations) and its extracted
+       wires read back at each estimate: no overflow, 5.227 m of wire, 426 buffers; repair began at
+       setup -0.510 ns on 2 endpoints; ended by a machine shut-down during repair, not routed
+     - -0.510 (global route, before repair)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - alwar_rx/release2.rst

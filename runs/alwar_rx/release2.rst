@@ -67,3 +67,30 @@ What was learnt, and what the next run needs:
   congestion rounds from moving them.
 - The read data flops still sit up to 1.5 mm from their memory's pins after placement (bank 1,
   ``3_6_place_repair_timing_bank_wires.txt``), pulled by the gather.
+
+Top, third attempt: clock pre-route (rel-2-route-3)
+---------------------------------------------------
+
+The route stage now routes the clock network before the signal nets (43adfcb, with 62b5e7c and
+c2d393b; flow/alwar_rx/clock_preroute.tcl, sourced at the end of the route stage's pre-route hook). It
+takes the nets that timing sees as clock nets, holds every other signal net aside, routes the clock
+nets global and detailed, releases the others, extracts the clock wires and reads that parasitics
+file back after every global-route parasitics estimate, so that repair sees the routed clock and not
+a zero-capacitance net. The clone of rel-2 was pulled to these commits and
+``make alwar_rx-route NUM_CORES=12`` run again at 20:49; every stage up to the tree kept its key.
+
+The first pass of this attempt (62b5e7c) wrote the clock parasitics for 1,106 of the 1,497 clock nets,
+since 391 names carry escaped brackets in the database and not in the list; c2d393b compares the names
+without the escapes and the restarted stage logged ``1497 clock nets kept, 0 other nets left out``.
+From the first pass's log (``5_1_grt.log``):
+
+- clock pre-route: 1,497 nets, detailed route with 0 violations, 83 s for the hook;
+- signal global route: no overflow, 5.227 m of wire, 150 s (rel-2-route-2: 56 rounds and 5.47 m;
+  rel-1: 4.61 m, 697 s);
+- repair_design: 426 buffers;
+- repair_timing on global-route parasitics started at setup WNS -0.510 ns on 2 endpoints (bank 2's
+  ``read_data[60]``), against -4.938 ns on 640 in rel-2-route-2.
+
+The second pass had reached the repair when the machine was shut down at 21:05; the run and its build
+folder ended with it. What it gives at detailed route and sign-off comes from the next clean-clone run
+(runs/alwar_rx/release3.rst).
