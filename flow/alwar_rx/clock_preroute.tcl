@@ -101,12 +101,43 @@ if {$kept == 0} {
   utl::warn FLW 617 "Clock extraction holds $kept of [llength $::alwar_clock_nets] clock nets; the others are timed without wire at global route."
 }
 
+# Signal nets keep no wire through the stage. In the rel-3 route stage 39,880 signal nets came out
+# of it with short wires (Metal1 to Metal3 pieces and vias), though none had a wire after this hook
+# or after the signal nets' global route (a trial on the same tree database); the detailed router
+# then found no access point on 33 pins (DRT-1231) and stopped. They appear during the stage's
+# repair and antenna steps; which step makes them was not traced. Before each
+# global-route parasitics estimate, the last of which follows the antenna check, wires on nets other
+# than the clock nets are removed; their guides stay, and the detailed router starts from the clock
+# wires and the guides.
+proc ::alwar_clear_signal_wires {} {
+  set clock {}
+  foreach net $::alwar_clock_nets {
+    dict set clock $net 1
+  }
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $clock $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  utl::info FLW 618 "Wires removed from $removed signal nets; clock wires kept."
+}
+
 if {[info commands ::alwar_estimate_parasitics] eq ""} {
   rename ::estimate_parasitics ::alwar_estimate_parasitics
   proc ::estimate_parasitics {args} {
+    if {"-global_routing" in $args} {
+      ::alwar_clear_signal_wires
+    }
     ::alwar_estimate_parasitics {*}$args
     if {"-global_routing" in $args} {
       read_spef $::alwar_clock_spef
     }
   }
 }
+
