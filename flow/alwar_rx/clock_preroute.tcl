@@ -141,3 +141,30 @@ if {[info commands ::alwar_estimate_parasitics] eq ""} {
   }
 }
 
+
+# The clock wires serve the global-route stage: the signal nets' global route counts them as used
+# capacity, and the stage's repair times the clock from their extraction. The detailed router cannot
+# start from them: with the clock wires kept, it found no access point on 7 clock buffer outputs
+# (sg13g2_buf_16 X pins, DRT-1231) in the rel-3 route stage; with them removed and the clock-only
+# global route's guides kept, the same database passed that point (a trial at 3 threads). So the
+# clock wires are removed as the stage ends, just before it writes its guides, and the detailed
+# router routes the clock nets along their own guides together with the signal nets.
+if {[info commands ::alwar_write_guides] eq ""} {
+  rename ::write_guides ::alwar_write_guides
+  proc ::write_guides {args} {
+    set removed 0
+    set guided 0
+    foreach net $::alwar_clock_nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+      if {[llength [$net getGuides]] > 0} {
+        incr guided
+      }
+    }
+    utl::info FLW 619 "Clock wires removed from $removed nets; $guided of [llength $::alwar_clock_nets] clock nets keep their guides."
+    ::alwar_write_guides {*}$args
+  }
+}
