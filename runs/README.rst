@@ -605,3 +605,25 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - -
      - -
      - alwar_rx/release2.rst
+   * - rel-3-route-1
+     - alwar_rx
+     - c2d393b (rel-3 clean clone)
+     - route stage with the clock pre-route: no overflow, 5.123 m of wire; repair found no setup violation and met hold (at least +0.052 ns); detailed route stopped at its first iteration, 33 pins without access point (DRT-1231), 39,880 signal nets carrying wires
+     - none (global route)
+     - -
+     - +0.052 (global route)
+     - 0
+     - stopped (DRT-1231)
+     - -
+     - alwar_rx/release3.rst
+   * - rel-3-route-2
+     - alwar_rx
+     - 35ec760 (same layout up to the tree)
+     - signal wires removed before each estimate (39,882 after the antenna steps); detailed route stopped again on 7 clock buffer outputs (DRT-1231)
+     - none (global route)
+     - -
+     - +0.052 (global route)
+     - 0
+     - stopped (DRT-1231)
+     - -
+     - alwar_rx/release3.rst

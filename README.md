@@ -61,12 +61,26 @@ Since the release, main carries these changes, none of them in a routed database
 - The top's surviving mutant (`rtl/map_walk.sv:69`) is proved equivalent by `make formal` (case
   `walk`, b0564b9) under three stated assumptions about the SPI port, the reset and the gather.
 - The top's route stage gives Metal3 an adjustment of 0.40 and the router 100 rounds (c7748ad).
+- The top's route stage routes the clock network first (flow/alwar_rx/clock_preroute.tcl: 43adfcb,
+  62b5e7c, c2d393b, 35ec760, 160c601). The clock nets are routed global and detailed while every
+  other signal net is held back; the signal nets' global route then counts the clock wires as used,
+  the stage's repair times the clock from their extraction, and as the stage ends the clock wires are
+  removed and the detailed router routes the clock nets along their own guides.
 
 A second `make signoff NUM_CORES=12` (rel-2, runs/alwar_rx/release2.rst) started from a clean clone of
 a778b4e. Its partition came out as in rel-1, and the top met setup after the clock tree (+0.031 ns,
 against -0.570 ns in rel-1). Its global route stopped on congestion (89 edges over). Resumed on
 c7748ad, it routed without overflow, but the clock wires moved by the congestion rounds put hold at
 -2.6 ns on global-route parasitics, and the run was stopped in hold repair. Release 1.0 stands.
+
+A third `make signoff NUM_CORES=12` (rel-3, runs/alwar_rx/release3.rst) started at 21:09 from a clean
+clone of c2d393b on a new machine and was pulled to each route-stage fix (35ec760, 160c601). With the
+clock routed first, the top's global route had no overflow (5.12 m of wire), and the repair on
+global-route parasitics found no setup violation and met every hold check with 0.052 ns to spare,
+where rel-2's route had -4.938 ns and -2.624 ns. The detailed route stopped twice on pins without
+access point (DRT-1231): first on wires that the stage's later steps leave on 39,880 signal nets,
+then on 7 clock buffer outputs with the clock wires kept. 160c601 removes both before the detailed
+route.
 
 Open work:
 
@@ -77,13 +91,13 @@ Open work:
   buffers, while routed alone they go straight (runs/alwar_rx/clock_detour1.rst). In a scratch trial on
   rel-1's tree database, the clock nets routed first and held while the signal nets routed gave a
   skew of 0.764 ns and an insertion of 4.450 ns at slow, against 1.676 and 5.656 ns for rel-1's own
-  route of the same tree (clock-preroute-1). That pre-route goes into the route stage next.
+  route of the same tree (clock-preroute-1). That pre-route is now in the route stage (rel-3).
 - The second closing round's open net on the partition tree's root (cause in the incremental router).
 - Electrical pins and shift hold: after the trim, the second round left no open net and its layout
   meets shift hold and all but one slew pin (bank 0 A_DIN[15], 0.608 ns against 0.595 ns), with setup
   -1.351 ns on 13 endpoints (top-full-8, runs/alwar_rx/release1.rst). That round is not in the release.
 
-CI: `bash .ci/run` on a clean clone of 18c3ef8 with an empty HOME: CI PASS in 1,027 s (SIGNOFF_CORES=4). The commits after it change documents only.
+CI: `bash .ci/run` on a clean clone of 160c601 with an empty HOME: CI PASS in 1,352 s (SIGNOFF_CORES=4). The commits after it change documents only.
 
 ## Targets and results
 
