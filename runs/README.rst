@@ -627,3 +627,25 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - stopped (DRT-1231)
      - -
      - alwar_rx/release3.rst
+   * - rel-3-route-3
+     - alwar_rx
+     - 160c601 (same layout up to the tree)
+     - clock wires removed as the stage ends, guides kept (1,395 nets); detailed route passed 60% of its first iteration (9,529 violations) with no DRT-1231, then the machine was shut down; outcome not seen
+     - none (global route)
+     - -
+     - +0.052 (global route)
+     - 0
+     - not seen
+     - -
+     - alwar_rx/release3.rst
+   * - rel-3-route-4
+     - alwar_rx
+     - 2d9cc12 (flow of 160c601; whole run again from a clean clone on a new machine)
+     - tree stage and route stage as in the earlier attempts, figure for figure; detailed route without DRT-1231 but slow to converge: 27,791 violations after the first iteration, 186 after the eleventh, 148 after the twelfth (05:45)
+     - none (global route)
+     - -
+     - +0.052 (global route)
+     - 0
+     - 148 (twelfth iteration, not ended)
+     - -
+     - alwar_rx/release3.rst

@@ -66,3 +66,86 @@ incremental global route rerouting the nets whose cells the stage's placement le
 traced further). The repair figures came out as in the first attempt.
 
 The stage was started at 00:16.
+It ran until the machine was shut down during the detailed route's first iteration, which had
+reached 60% with 9,529 violations and no DRT-1231 error after six minutes. Its outcome was not seen,
+and the build folder went with the machine.
+
+Fourth attempt: the whole run again (2d9cc12, rel-3d)
+-----------------------------------------------------
+
+``make signoff NUM_CORES=12`` was started at 01:16 on a clean clone of 2d9cc12 (the flow of
+160c601; the commits after it change records only) with an empty build folder on a new machine.
+
+- The partition was built through its closing rounds and timing views, and the top's flow started,
+  by about 02:10; the top was through the tree at 02:50.
+- The top's tree-stage report came out as in the first attempt, figure for figure: worst setup
+  -1.123 ns (total -3.925 ns), hold +0.103 ns, core_clk flops 4.093 to 4.581 ns, partition clock pins
+  2.327 to 2.334 ns. The placement report (``3_place_bank_wires.txt``) gives bank 1's longest read
+  data net as 1,484.8 um (``A_DOUT[36]``), bank 0's 478.6 um.
+- The route stage's global route (``5_1_grt.log``, 30 min 03 s) gave the same lines as the third
+  attempt: ``Clock pre-route: 1497 clock nets, 45243 signal nets held back``, ``0 violations, 0 clock
+  nets without wire``, ``No setup violations found``, signal wires removed from 0, 0 and 39,882 nets,
+  ``Clock wires removed from 1395 nets; 1497 of 1497 clock nets keep their guides``.
+- The detailed route (``5_2_route.log``) started at about 03:05 and passed its first iteration with
+  no DRT-1231 error. Violations after each iteration, with the iteration's elapsed time at 12
+  threads:
+
+  ===========  ==========  =======
+  Iteration    Violations  Elapsed
+  ===========  ==========  =======
+  0            27,791      11:26
+  1            8,001       10:33
+  2            7,151       8:40
+  3            2,356       18:47
+  4            1,697       11:25
+  5            1,205       9:03
+  6            887         6:16
+  7            832         8:25
+  8            723         11:00
+  9            580         20:15
+  10           186         19:19
+  11           148         16:16
+  ===========  ==========  =======
+
+  The route of rel-1's top (no pre-route) had 17,386 violations after its first iteration and none
+  after eight (runs/alwar_rx/route.rst). Here the late iterations use few threads (iteration 9: 30
+  min of processor time in 20 min), so a few regions hold the route up. The router's report after
+  iteration 5 (``5_route_drc.rpt-5.rpt``, 1,205 violations; 983 shorts and 221 spacing errors on
+  Metal2 to Metal5) places 656 of them in the 200 um square from x 2,000 to 2,200 and y 1,400 to
+  1,600 um, between the map memory's north edge (y 1,424 um; the map spans x 2,066 to 2,303 um) and
+  bank 2's pin row (y 1,486.8 um), where the column gap between banks 2 and 3 opens (x 2,164 to
+  2,204 um), and 369 in the square from x 1,200 to 1,400 and y 1,200 to 1,400 um, at the west end of
+  bank 0's pin row (y 1,242.4 um, the bank from x 1,379.9 um), on the bank read data nets. 11 of the
+  1,205 name a clock net. The report after iteration 10 (``5_route_drc.rpt-10.rpt``, 186
+  violations) has 138 in the 100 um square from x 1,300 and y 1,200 um (the west end of bank 0's
+  pin row) and 46 in the one from x 2,000 and y 1,400 um (the map's north-west corner); the nets
+  named most are unnamed repair nets and bank 0's and bank 1's read and sum data. Macro positions are
+  from the placement DEF (``3_place.def``). Which nets' routes the clock's guides displace there was
+  not traced.
+
+Where the signal nets' wires come from
+--------------------------------------
+
+The OpenROAD source of the antenna repair was read for this (``src/grt/src/RepairAntennas.cpp`` and
+the antenna checker's wire builder, in a recent public version; the source of the installed build was
+not read). ``repair_antennas`` asks whether the nets it checks have detailed routes. If none has, it
+builds each net a wire from its global route, checks it and destroys the wires again. If any has, it
+takes the design for detailed-routed: it builds wires from the guides only for nets without a
+detailed wire, checks them, and leaves every wire in place, and it holds every other cell fixed while
+it legalizes the diodes. With the clock network pre-routed, the clock nets are such detailed routes,
+so the antenna repair of the route stage runs in the second way and leaves a wire built from the
+guides on every signal net. That fits the counts of the route attempts: no signal wire after the
+global route or after repair_design, 39,882 after the antenna steps (``FLW-0618``), and the first
+attempt's DRT-1231 on scan inputs and logic outputs, which such wires overlap. The removal before
+each estimate (35ec760) takes them off, as it should. Why the seven clock buffer outputs had no
+access point with the pre-routed clock wires kept (second attempt) is not explained by this; those
+wires are the pre-route's own, which the wire builder skips.
+
+Placement picture of this run: runs/alwar_rx/rel3_place.png, drawn by flow/alwar_rx/picture.py from
+its ``3_place.def`` (the flow's placement rule makes it). The memories of the band's two rows and the
+map memory between them are the dark blocks in the band; the update and gather logic fills the rest
+of the band, most densely west of the memories.
+
+Iteration 11 took 16 min 49 s of processor time in 16 min 16 s: one worker, on one of the two
+congested places, held the whole iteration. At 05:45 the detailed route was in iteration 12, 2 h 40
+min in.

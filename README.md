@@ -80,7 +80,17 @@ global-route parasitics found no setup violation and met every hold check with 0
 where rel-2's route had -4.938 ns and -2.624 ns. The detailed route stopped twice on pins without
 access point (DRT-1231): first on wires that the stage's later steps leave on 39,880 signal nets,
 then on 7 clock buffer outputs with the clock wires kept. 160c601 removes both before the detailed
-route.
+route. The third attempt's detailed route was cut off by a machine shut-down in its first iteration.
+
+On a new machine the whole run was started again from a clean clone of 2d9cc12 (the flow of 160c601)
+at 01:16 (rel-3-route-4, runs/alwar_rx/release3.rst). The partition and the top through the tree and
+the route stage's global route came out as before, figure for figure. The detailed route met no
+DRT-1231 but converged slowly: 27,791 violations after its first iteration, 580 after its tenth, two
+hours in, 148 after its twelfth. Most of the late violations lie in two places of the band: at the west end
+of bank 0's pin row, on the bank read data nets, and between the map memory and bank 2's pin row. The run was stopped at 05:45 (still running) in its detailed route, so it gives no routed database and no
+sign-off, and Release 1.0 stands. The 39,882 signal wires found after the antenna steps come from the
+antenna repair itself: with the clock pre-routed it takes the design for detailed-routed and leaves
+the wires it builds from the guides (OpenROAD source, read for this).
 
 Open work:
 
@@ -92,12 +102,17 @@ Open work:
   rel-1's tree database, the clock nets routed first and held while the signal nets routed gave a
   skew of 0.764 ns and an insertion of 4.450 ns at slow, against 1.676 and 5.656 ns for rel-1's own
   route of the same tree (clock-preroute-1). That pre-route is now in the route stage (rel-3).
+- The top's detailed route with the clock pre-route: slow to converge in two congested places of the
+  band (rel-3-route-4), and the seven clock buffer outputs without access point when the pre-routed
+  clock wires are kept (rel-3-route-2) are not explained. Two ways were not tried: keep the clock
+  wires and remove only those of the nets whose pins have no access point, and relieve the two
+  congested places (bank 0's pin row end, and the map memory between the bank rows). A full run from a clean clone takes longer than one working session with this route.
 - The second closing round's open net on the partition tree's root (cause in the incremental router).
 - Electrical pins and shift hold: after the trim, the second round left no open net and its layout
   meets shift hold and all but one slew pin (bank 0 A_DIN[15], 0.608 ns against 0.595 ns), with setup
   -1.351 ns on 13 endpoints (top-full-8, runs/alwar_rx/release1.rst). That round is not in the release.
 
-CI: `bash .ci/run` on a clean clone of 160c601 with an empty HOME: CI PASS in 1,352 s (SIGNOFF_CORES=4). The commits after it change documents only.
+CI: `bash .ci/run` on a clean clone of 2d9cc12 (the flow of 160c601) with an empty HOME: CI PASS in 1,578 s (SIGNOFF_CORES=4), on the machine of rel-3-route-4. The commits after it change documents only.
 
 ## Targets and results
 
