@@ -641,11 +641,22 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
    * - rel-3-route-4
      - alwar_rx
      - 2d9cc12 (flow of 160c601; whole run again from a clean clone on a new machine)
-     - tree stage and route stage as in the earlier attempts, figure for figure; detailed route without DRT-1231 but slow to converge: 27,791 violations after the first iteration, 186 after the eleventh, 148 after the twelfth (05:45)
+     - tree stage and route stage as in the earlier attempts, figure for figure; detailed route without DRT-1231 but slow to converge: 27,791 violations after the first iteration, 580 after the tenth, 72 after the thirteenth and fourteenth, the late iterations on one thread, 1 after the fifteenth (3 h 28 min in); the run's outer make stopped there
      - none (global route)
      - -
      - +0.052 (global route)
      - 0
-     - 148 (twelfth iteration, not ended)
+     - 1 after the fifteenth iteration
+     - -
+     - alwar_rx/release3.rst
+   * - rel-3-route-4b
+     - alwar_rx
+     - 2d9cc12, route stage again on rel-3-route-4's tree database with the clock wires kept (scratch hook, 3 threads)
+     - 56 of 1,497 clock nets with a cell moved, resized or added since the pre-route; detailed route stopped at once, DRT-1231 on three sg13g2_buf_16 outputs whose nets had no changed cell
+     - none (global route)
+     - -
+     - -
+     - 0
+     - stopped (DRT-1231)
      - -
      - alwar_rx/release3.rst

@@ -105,6 +105,10 @@ Fourth attempt: the whole run again (2d9cc12, rel-3d)
   9            580         20:15
   10           186         19:19
   11           148         16:16
+  12           72          9:50
+  13           72          26:38
+  14           1           15:28
+  15 on        1           0:14 each
   ===========  ==========  =======
 
   The route of rel-1's top (no pre-route) had 17,386 violations after its first iteration and none
@@ -146,6 +150,32 @@ its ``3_place.def`` (the flow's placement rule makes it). The memories of the ba
 map memory between them are the dark blocks in the band; the update and gather logic fills the rest
 of the band, most densely west of the memories.
 
-Iteration 11 took 16 min 49 s of processor time in 16 min 16 s: one worker, on one of the two
-congested places, held the whole iteration. At 05:45 the detailed route was in iteration 12, 2 h 40
-min in.
+Iteration 11 took 16 min 49 s of processor time in 16 min 16 s, and iteration 12 (72 violations)
+9 min 50 s; iteration 13 ended with the same 72 violations after 26 min 38 s, again on one thread:
+one worker, on one of the two congested places, holds each iteration. Iteration 14 (15 min 28 s,
+12 threads) brought the count to 1, and the iterations after it took 14 s each with that one
+violation left. The run's outer make was stopped at 06:33, 3 h 28 min into the detailed route; the
+router itself was left to end (see below).
+
+Clock wires kept, on the same tree database (rel-3-route-4b)
+------------------------------------------------------------
+
+To see why the detailed router finds no access point on clock buffer outputs when the pre-routed
+clock wires are kept, the route stage was run again on a copy of this run's tree database, at 3
+threads, with the clock wires kept to the end of the stage (as in the second attempt) and one
+addition: the hook records the master, location and orientation of every cell on a clock net after
+the pre-route, and the stage's end compares them. The hook's script for this was a scratch copy, not
+committed. The stage took 58 min 37 s. Its comparison found 56 of the 1,497 clock nets with a cell
+moved, resized or added since the pre-route (44 of them still with a wire, 12 without), and 1,395
+clock nets with a wire, as before.
+
+The detailed route then stopped at once with ``[ERROR DRT-1231] Pin ... does not have access point``
+on three clock buffer outputs, all sg13g2_buf_16: ``clkbuf_7_3_0_clock_trunk_net8_regs/X``,
+``clkbuf_leaf_338_clock_trunk_net8_regs/X`` and ``clkbuf_leaf_7_u_gather.g_raw\[1\].data_clk/X``.
+None of the three nets has a cell that moved or changed since the pre-route. Read from the stage's
+database: each of the three buffers has another cell abutting it in its row (a gather data flop, a
+tie cell, an a21oi and a nand3 gate), whose pin shapes lie next to the buffer's output. So removing
+the wires of only the nets whose cells changed would not have avoided the error; what is left to try
+is to remove the wires of the nets that the router names and route again, or to keep the clock
+wires but cut them back from the buffer outputs. Neither was run.
+

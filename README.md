@@ -86,8 +86,8 @@ On a new machine the whole run was started again from a clean clone of 2d9cc12 (
 at 01:16 (rel-3-route-4, runs/alwar_rx/release3.rst). The partition and the top through the tree and
 the route stage's global route came out as before, figure for figure. The detailed route met no
 DRT-1231 but converged slowly: 27,791 violations after its first iteration, 580 after its tenth, two
-hours in, 148 after its twelfth. Most of the late violations lie in two places of the band: at the west end
-of bank 0's pin row, on the bank read data nets, and between the map memory and bank 2's pin row. The run was stopped at 05:45 (still running) in its detailed route, so it gives no routed database and no
+hours in, 72 after its thirteenth and fourteenth (the late ones held by one worker on one thread), and 1 after its fifteenth, 3 h 28 min in. Most of the late violations lie in two places of the band: at the west end
+of bank 0's pin row, on the bank read data nets, and between the map memory and bank 2's pin row. The run's outer make was stopped at 06:33 with the route at that one violation, so it gives no closing round and no
 sign-off, and Release 1.0 stands. The 39,882 signal wires found after the antenna steps come from the
 antenna repair itself: with the clock pre-routed it takes the design for detailed-routed and leaves
 the wires it builds from the guides (OpenROAD source, read for this).
@@ -104,9 +104,10 @@ Open work:
   route of the same tree (clock-preroute-1). That pre-route is now in the route stage (rel-3).
 - The top's detailed route with the clock pre-route: slow to converge in two congested places of the
   band (rel-3-route-4), and the seven clock buffer outputs without access point when the pre-routed
-  clock wires are kept (rel-3-route-2) are not explained. Two ways were not tried: keep the clock
-  wires and remove only those of the nets whose pins have no access point, and relieve the two
-  congested places (bank 0's pin row end, and the map memory between the bank rows). A full run from a clean clone takes longer than one working session with this route.
+  clock wires are kept recur (three sg13g2_buf_16 outputs in rel-3-route-4b, whose nets' cells had
+  not moved; each buffer has a cell abutting it). Not tried: remove the wires of only the nets that
+  the router names and route again, cut the clock wires back from the buffer outputs, and relieve the
+  two congested places (bank 0's pin row end, and the map memory between the bank rows). A full run from a clean clone takes longer than one working session with this route.
 - The second closing round's open net on the partition tree's root (cause in the incremental router).
 - Electrical pins and shift hold: after the trim, the second round left no open net and its layout
   meets shift hold and all but one slew pin (bank 0 A_DIN[15], 0.608 ns against 0.595 ns), with setup
