@@ -641,12 +641,12 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
    * - rel-3-route-4
      - alwar_rx
      - 2d9cc12 (flow of 160c601; whole run again from a clean clone on a new machine)
-     - tree stage and route stage as in the earlier attempts, figure for figure; detailed route without DRT-1231 but slow to converge: 27,791 violations after the first iteration, 580 after the tenth, 72 after the thirteenth and fourteenth, the late iterations on one thread, 1 after the fifteenth (3 h 28 min in); the run's outer make stopped there
+     - tree stage and route stage as in the earlier attempts, figure for figure; detailed route without DRT-1231 but slow to converge: 27,791 violations after the first iteration, 580 after the tenth, 72 after the thirteenth and fourteenth, the late iterations on one thread, 0 after the seventeenth (3 h 33 min); the antenna repair after it (88 violations, 186 diodes) stopped the stage with GRT-0183, no routed database
      - none (global route)
      - -
      - +0.052 (global route)
      - 0
-     - 1 after the fifteenth iteration
+     - 0 (detailed route); stage stopped (GRT-0183)
      - -
      - alwar_rx/release3.rst
    * - rel-3-route-4b

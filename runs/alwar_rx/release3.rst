@@ -108,7 +108,8 @@ Fourth attempt: the whole run again (2d9cc12, rel-3d)
   12           72          9:50
   13           72          26:38
   14           1           15:28
-  15 on        1           0:14 each
+  15           1           0:14
+  16           0           9:10
   ===========  ==========  =======
 
   The route of rel-1's top (no pre-route) had 17,386 violations after its first iteration and none
@@ -153,9 +154,24 @@ of the band, most densely west of the memories.
 Iteration 11 took 16 min 49 s of processor time in 16 min 16 s, and iteration 12 (72 violations)
 9 min 50 s; iteration 13 ended with the same 72 violations after 26 min 38 s, again on one thread:
 one worker, on one of the two congested places, holds each iteration. Iteration 14 (15 min 28 s,
-12 threads) brought the count to 1, and the iterations after it took 14 s each with that one
-violation left. The run's outer make was stopped at 06:33, 3 h 28 min into the detailed route; the
-router itself was left to end (see below).
+12 threads) brought the count to 1, iteration 15 (14 s) left it at 1, and iteration 16 (9 min
+10 s) ended with 0: the detailed route was clean after 3 h 32 min 57 s, with 4,059,425 um of wire
+and 337,205 vias. The run's outer make had been stopped at 06:33, during iteration 15; the flow's
+route step itself went on to its end.
+
+The route step's antenna repair after the detailed route then found 88 antenna violations, inserted
+186 diodes and, in the incremental global route that follows, stopped the stage::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: partition_clock_north_net
+  [ERROR GRT-0183] Net net22808: heap underflow during 3D maze routing.
+  Error: detail_route.tcl, 71 GRT-0183
+
+So the stage wrote no routed database (``5_2_route.odb``), and the run has no routed layout, closing
+round or sign-off. The stage took 3 h 37 min 28 s in all. The error follows the global router's
+dropping the non-default rule of the partition clock's north branch; whether the non-default rules
+of the tree's nets cause it here (as the tool notes for GRT-0183 in a repair step say they can) was
+not tried.
+
 
 Clock wires kept, on the same tree database (rel-3-route-4b)
 ------------------------------------------------------------

@@ -86,8 +86,12 @@ On a new machine the whole run was started again from a clean clone of 2d9cc12 (
 at 01:16 (rel-3-route-4, runs/alwar_rx/release3.rst). The partition and the top through the tree and
 the route stage's global route came out as before, figure for figure. The detailed route met no
 DRT-1231 but converged slowly: 27,791 violations after its first iteration, 580 after its tenth, two
-hours in, 72 after its thirteenth and fourteenth (the late ones held by one worker on one thread), and 1 after its fifteenth, 3 h 28 min in. Most of the late violations lie in two places of the band: at the west end
-of bank 0's pin row, on the bank read data nets, and between the map memory and bank 2's pin row. The run's outer make was stopped at 06:33 with the route at that one violation, so it gives no closing round and no
+hours in, 72 after its thirteenth and fourteenth (the late ones held by one worker on one thread), and
+none after its seventeenth, 3 h 33 min in. The route step's antenna repair that follows then found
+88 violations, put in 186 diodes and stopped in its incremental global route with GRT-0183 (heap
+underflow) right after the router dropped the non-default rule of the partition clock's north
+branch, so no routed database was written. Most of the late violations lie in two places of the band: at the west end
+of bank 0's pin row, on the bank read data nets, and between the map memory and bank 2's pin row. The run has no routed layout, closing round or
 sign-off, and Release 1.0 stands. The 39,882 signal wires found after the antenna steps come from the
 antenna repair itself: with the clock pre-routed it takes the design for detailed-routed and leaves
 the wires it builds from the guides (OpenROAD source, read for this).
@@ -102,6 +106,8 @@ Open work:
   rel-1's tree database, the clock nets routed first and held while the signal nets routed gave a
   skew of 0.764 ns and an insertion of 4.450 ns at slow, against 1.676 and 5.656 ns for rel-1's own
   route of the same tree (clock-preroute-1). That pre-route is now in the route stage (rel-3).
+- The route stage's antenna repair after the detailed route stops with GRT-0183 (rel-3-route-4);
+  taking the non-default rules off the clock nets before it is the first thing to try.
 - The top's detailed route with the clock pre-route: slow to converge in two congested places of the
   band (rel-3-route-4), and the seven clock buffer outputs without access point when the pre-routed
   clock wires are kept recur (three sg13g2_buf_16 outputs in rel-3-route-4b, whose nets' cells had
