@@ -113,7 +113,7 @@ Open work:
   clock wires are kept recur (three sg13g2_buf_16 outputs in rel-3-route-4b, whose nets' cells had
   not moved; each buffer has a cell abutting it). Not tried: remove the wires of only the nets that
   the router names and route again, cut the clock wires back from the buffer outputs, and relieve the
-  two congested places (bank 0's pin row end, and the map memory between the bank rows). A full run from a clean clone takes longer than one working session with this route.
+  two congested places (bank 0's pin row end, and the map memory between the bank rows). With this route, a full run from a clean clone at 12 threads took 5 h 26 min to the end of the top's route stage (rel-3-route-4).
 - The second closing round's open net on the partition tree's root (cause in the incremental router).
 - Electrical pins and shift hold: after the trim, the second round left no open net and its layout
   meets shift hold and all but one slew pin (bank 0 A_DIN[15], 0.608 ns against 0.595 ns), with setup
