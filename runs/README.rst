@@ -409,6 +409,19 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - -
      - -
      - alwar_rx/bank_fence6.rst
+   * - place-7a, place-7b
+     - alwar_rx
+     - 2d9cc12 (rel-3 floorplan), scratch clone, 3 threads
+     - placement with each bank's cells in a fence along its pin row, with the conditional-sum adder;
+       7b also takes out the 630 buffers on the banks' nets first: reach down to 239 to 297 um, but
+       setup after the placement repair -1.095 ns (7a) and -2.749 ns (7b) against met; none taken
+     - -2.749 (7b, after the placement repair)
+     - -46.5 (7b)
+     - -
+     - -
+     - -
+     - 694,801 (7b)
+     - alwar_rx/bank_fence6.rst
    * - cts-6t
      - alwar_rx
      - a2c8d35 (fifth placement), clock plan of 43aec09
