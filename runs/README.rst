@@ -422,6 +422,20 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - -
      - 694,801 (7b)
      - alwar_rx/bank_fence6.rst
+   * - place-7c
+     - alwar_rx
+     - 2d9cc12 (rel-3 floorplan), scratch clone, 3 threads
+     - soft placement blockages over the strips between the map memory and the bank rows and at the
+       bank rows' west ends: strips 20 to 32% full (54 to 71% before), setup met after the tree
+       (+0.005 ns against -1.123 ns), global route without overflow after 23 rounds with 4.38 m of wire
+       (5.12 m before); taken (channel_blockages.tcl)
+     - +0.005 (tree); none at global route
+     - 0.000
+     - -0.012 (global route, one scan input)
+     - 0
+     - -
+     - -
+     - alwar_rx/channels7.rst
    * - cts-6t
      - alwar_rx
      - a2c8d35 (fifth placement), clock plan of 43aec09

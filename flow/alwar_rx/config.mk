@@ -65,6 +65,7 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/alwar_rx/channel_blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/alwar_rx/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/alwar_rx/supply_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/alwar_rx/supply_connect.tcl

@@ -1,0 +1,64 @@
+Soft blockages over the channels between the map memory and the bank rows (place-7c)
+===================================================================================
+
+Cause
+-----
+
+With the conditional-sum banks and the clock pre-route, the top's detailed route took 3 h 33 min and
+17 iterations (rel-3-route-4, runs/alwar_rx/release3.rst), the last iterations on one thread, where
+Release 1.0's whole top flow took 52 minutes. The router's violation reports (``5_route_drc.rpt-5``
+and ``-10``) put the late violations in two places: 138 of the 186 left after the tenth iteration at
+bank 0's north-west corner (x = 1,370 to 1,392 um, y = 1,240 to 1,259 um), the rest around the map
+memory's west end (x = 2,044 to 2,117 um, y = 1,240 to 1,462 um), shorts and spacing on Metal2 to
+Metal5. The same places held rel-2's global-route overflow (runs/alwar_rx/release2.rst).
+
+Read from the tree database of rel-3 (``4_cts.odb``): the map memory sits in the middle of the band
+between the bank rows, leaving two strips of 62.8 um between it and the bank rows' pin sides, each
+with a 10 um row halo at both memories. The global placer filled those strips (x = 2,006 to 2,363 um)
+to 54% and 53% of their area, 60% after the tree (hold buffers, the banks' BIST tie cells, the interval
+control), which is most of the rows that the halos leave; the 80 x 40 um at the west end of each bank
+row's pin side to 54% and 58% (62% and 71% after the tree). At bank 0's corner, the drivers of the
+memory's low write data bits (``A_DIN[0]`` to ``[8]``, ``[32]`` to ``[37]``) sit west of the memory,
+at x = 1,263 to 1,366 um.
+
+Change
+------
+
+flow/alwar_rx/channel_blockages.tcl (PRE_GLOBAL_PLACE_TCL) puts soft placement blockages over the two
+strips, 60 um past each end of the map memory, and over 80 x 40 um at the west end of each bank row's
+pin side. Soft blockages keep global placement out; repair buffers may still go there.
+
+Trial (place-7c)
+----------------
+
+On rel-3's floorplan (the flow of 2d9cc12) in a scratch clone at 3 threads, with the hook given to
+the global placement step only, then the flow's placement repair, the tree step with the shift-mode
+hold pass, the project's clock report and the route stage's global-route step
+(``do-3_3_place_gp`` to ``do-5_1_grt``). Baseline: rel-3's own databases (rel-3-route-4, rel-3-route-5).
+
+==========================================  ===========================  ===========================
+Figure                                      rel-3                        place-7c
+==========================================  ===========================  ===========================
+Strips between map and bank rows (cell      54% / 53% (placement),       20% / 21%
+area in the box)                            60% / 60% (tree)
+Bank row west ends                          54% / 58%, 62% / 71%         22% / 32%
+Placement HPWL after the shift hold pass    3.12 m                       3.30 m
+Setup after placement repair                met                          met
+Setup after the tree (project report)       -1.123 ns (TNS -3.925)       +0.005 ns
+Hold after the tree                         +0.103 ns                    +0.090 ns
+core_clk flops after the tree               4.093 to 4.581 ns            3.982 to 4.544 ns
+Result pin spread (latest, slow)            0.588 ns                     0.576 ns
+Global route: extra rounds to no overflow   34                           23
+Global route: wire                          5,123,080 um                 4,375,728 um
+Global route: demand (all layers)           582,731                      486,989
+Global route runtime                        8 min 41 s (12 threads)      3 min 03 s (3 threads)
+Repair on global-route parasitics: setup    no violation                 no violation
+Repair on global-route parasitics: hold     met (at least +0.052 ns)     -0.012 ns on one scan input
+                                                                         (bank 3 entry_data[5]/SCD),
+                                                                         repair stopped at 0.1 margin
+==========================================  ===========================  ===========================
+
+The blockages cost 6% of placement wire and take 16% of the global router's demand and 15% of its
+wire away, with fewer congestion rounds. The result: taken into the flow. What the detailed route
+gives with them is the next record below; the hold figure at global route is met by the closing
+round's hold repair or not, and is listed until a routed database shows it.
