@@ -687,3 +687,17 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - stopped (DRT-1231)
      - -
      - alwar_rx/release3.rst
+   * - rel-3-route-5
+     - alwar_rx
+     - 64faa41 (same layout up to the tree; route stage again in rel-3-route-4's build)
+     - antenna repair after the detailed route in its own hook with the clock nets' non-default rules
+       taken off: detailed route clean after 17 iterations (2 h 59 min, 4,059,369 um), then 80
+       antenna violations, 185 diodes and no GRT-0183; the detailed route after the diodes began
+       again at 8,528 violations and the run was stopped there for the run of 79c921e
+     - none (global route)
+     - -
+     - +0.052 (global route)
+     - 0
+     - 0 (first detailed route); 8,528 after the antenna repair's first iteration, stopped
+     - -
+     - alwar_rx/release3.rst

@@ -59,6 +59,30 @@ Repair on global-route parasitics: hold     met (at least +0.052 ns)     -0.012 
 ==========================================  ===========================  ===========================
 
 The blockages cost 6% of placement wire and take 16% of the global router's demand and 15% of its
-wire away, with fewer congestion rounds. The result: taken into the flow. What the detailed route
-gives with them is the next record below; the hold figure at global route is met by the closing
-round's hold repair or not, and is listed until a routed database shows it.
+wire away, with fewer congestion rounds. Taken into the flow (79c921e). The hold figure at global
+route is met by the closing round's hold repair or not, and is listed until a routed database shows
+it.
+
+Detailed route of the trial
+---------------------------
+
+The same scratch clone then ran the route stage's detailed route step (``do-5_2_route``) at 8 threads,
+with the antenna hook of 64faa41 (flow/alwar_rx/drt_antenna.tcl), while the release run's own detailed
+route of rel-3's placement (rel-3-route-5, 12 threads) was in its late iterations.
+
+=========================================  ==========================  ==========================
+Figure                                     rel-3-route-5 (12 threads)  place-7c (8 threads)
+=========================================  ==========================  ==========================
+Violations after each iteration            27,727, 7,820, 6,949,       22,561, 5,898, 5,189,
+                                           2,211, 1,473, 948, 849,     254, 17, 14, 14, 0
+                                           827, 739, 613, 183, 101,
+                                           55, 53, 53, 53, 0
+Iterations to clean                        17                          8
+detailed_route command (``Took``)          10,996 s (3 h 03 min)       3,445 s (57 min)
+Wire, vias                                 4,059,369 um, 337,329       3,693,588 um, 333,912
+Antenna repair in the hook                 80 violations, 185 diodes   39 violations, 107 diodes
+=========================================  ==========================  ==========================
+
+The detailed route with the blockages converges in under half the iterations and a third of the
+time at two thirds of the threads, on 9% less wire. Its iterations are not a repeat of what the
+release run gives at 12 threads; that figure comes from the release run of 79c921e.

@@ -195,3 +195,36 @@ the wires of only the nets whose cells changed would not have avoided the error;
 is to remove the wires of the nets that the router names and route again, or to keep the clock
 wires but cut them back from the buffer outputs. Neither was run.
 
+
+
+Route stage, fifth attempt (64faa41, rel-3-route-5)
+---------------------------------------------------
+
+64faa41 moves the antenna repair after the detailed route into a hook of its own
+(flow/alwar_rx/drt_antenna.tcl, POST_DETAIL_ROUTE_TCL with the flow's loop skipped): it writes the
+routed database first (``5_2_route_drt.odb``), takes the non-default rules off the clock nets, as the
+closing rounds already did before their incremental route, and then runs the flow's loop; should the
+repair stop, the routed database from before it goes on as the stage's result. The machine of
+rel-3-route-4 was still up with its build folder, so the clone was pulled to 64faa41 and ``make
+signoff NUM_CORES=12`` run again in it at 07:21. The route stage had no stamp, so it ran in full from
+its global route; every earlier stage kept its key (alwar_rx cts 79e098555b28).
+
+- Global route and repair (47 min 47 s) as in the earlier attempts, figure for figure: 5,123,080 um
+  after 34 extra rounds, no overflow, no setup violation, hold met with at least +0.052 ns, 1,395
+  clock wires removed and 1,497 guides kept.
+- Detailed route (``Took 10996 seconds``): violations after each iteration 27,727, 7,820, 6,949,
+  2,211, 1,473, 948, 849, 827, 739, 613, 183, 101, 55, 53, 53, 53 and 0: clean after its seventeenth
+  iteration, 2 h 58 min 43 s into the router's iterations, with 4,059,369 um of wire and 337,329 vias.
+  The iterations after the tenth ran on one or two threads. The first iteration's count and the later
+  ones differ from rel-3-route-4's (27,791, 8,001, ...), so the detailed router did not repeat its
+  result exactly on the same global route at the same thread count.
+- Antenna repair in the hook: ``FLW-0620 Antenna repair: non-default rule taken off 165 nets``, 80
+  antenna violations, 185 diodes inserted, and no GRT-0183: the incremental global route after the
+  insertion went through. The detailed route that follows started again from its first iteration
+  and had 8,528 violations after it (6 min 46 s).
+
+The run was stopped at 11:28 during that route, once the scratch trial of soft placement blockages
+(place-7c, runs/alwar_rx/channels7.rst) had routed clean in 57 minutes, and the release run was
+started again on 79c921e, which takes those blockages into the flow. The routed database from before
+the antenna repair is kept outside the repository for reading; the run has no final layout, closing
+round or sign-off.

@@ -53,7 +53,8 @@ gate in excess of what the routed database needs (0d91f51). On a copy of the rel
 and 0.728 ns at fast, setup to -1.216 ns on 26 endpoints and shift hold to -0.005 ns, with the same
 sign-off verdict (OPEN, 28 checks pass).
 
-Since the release, main carries these changes, none of them in a routed database yet:
+Since the release, main carries these changes. None of them is yet in a final layout or a sign-off
+run:
 
 - The sum banks add with a conditional-sum adder of four-bit blocks (a778b4e): 2.98 ns from the read
   data flops to the write pins at slow before wires, against 4.16 ns for the carry chain (bank-add-1).
@@ -66,60 +67,62 @@ Since the release, main carries these changes, none of them in a routed database
   other signal net is held back; the signal nets' global route then counts the clock wires as used,
   the stage's repair times the clock from their extraction, and as the stage ends the clock wires are
   removed and the detailed router routes the clock nets along their own guides.
+- The antenna repair after the top's detailed route runs in a hook of its own
+  (flow/alwar_rx/drt_antenna.tcl, 64faa41) with the clock nets' non-default rules taken off, since
+  the flow's own loop stopped with GRT-0183 (rel-3-route-4). In rel-3-route-5 it found 80 antenna
+  violations, put in 185 diodes and passed that point.
+- Soft placement blockages keep global placement out of the strips between the map memory and the
+  bank rows and off the bank rows' west ends (flow/alwar_rx/channel_blockages.tcl, 79c921e), where
+  the detailed route's late violations lay. Judged on rel-3's floorplan in a scratch clone
+  (place-7c, runs/alwar_rx/channels7.rst): setup met after the tree (+0.005 ns against -1.123 ns),
+  global-route wire 4.38 m against 5.12 m, and a detailed route clean after 8 iterations in 57 min at
+  8 threads, against 17 iterations and 3 h 03 min at 12 threads without them (rel-3-route-5).
 
-A second `make signoff NUM_CORES=12` (rel-2, runs/alwar_rx/release2.rst) started from a clean clone of
-a778b4e. Its partition came out as in rel-1, and the top met setup after the clock tree (+0.031 ns,
-against -0.570 ns in rel-1). Its global route stopped on congestion (89 edges over). Resumed on
-c7748ad, it routed without overflow, but the clock wires moved by the congestion rounds put hold at
--2.6 ns on global-route parasitics, and the run was stopped in hold repair. Release 1.0 stands.
+Runs since the release (records in runs/alwar_rx/release2.rst, release3.rst, channels7.rst and
+bank_fence6.rst, one row each in runs/README.rst):
 
-A third `make signoff NUM_CORES=12` (rel-3, runs/alwar_rx/release3.rst) started at 21:09 from a clean
-clone of c2d393b on a new machine and was pulled to each route-stage fix (35ec760, 160c601). With the
-clock routed first, the top's global route had no overflow (5.12 m of wire), and the repair on
-global-route parasitics found no setup violation and met every hold check with 0.052 ns to spare,
-where rel-2's route had -4.938 ns and -2.624 ns. The detailed route stopped twice on pins without
-access point (DRT-1231): first on wires that the stage's later steps leave on 39,880 signal nets,
-then on 7 clock buffer outputs with the clock wires kept. 160c601 removes both before the detailed
-route. The third attempt's detailed route was cut off by a machine shut-down in its first iteration.
-
-On a new machine the whole run was started again from a clean clone of 2d9cc12 (the flow of 160c601)
-at 01:16 (rel-3-route-4, runs/alwar_rx/release3.rst). The partition and the top through the tree and
-the route stage's global route came out as before, figure for figure. The detailed route met no
-DRT-1231 but converged slowly: 27,791 violations after its first iteration, 580 after its tenth, two
-hours in, 72 after its thirteenth and fourteenth (the late ones held by one worker on one thread), and
-none after its seventeenth, 3 h 33 min in. The route step's antenna repair that follows then found
-88 violations, put in 186 diodes and stopped in its incremental global route with GRT-0183 (heap
-underflow) right after the router dropped the non-default rule of the partition clock's north
-branch, so no routed database was written. Most of the late violations lie in two places of the band: at the west end
-of bank 0's pin row, on the bank read data nets, and between the map memory and bank 2's pin row. The run has no routed layout, closing round or
-sign-off, and Release 1.0 stands. The 39,882 signal wires found after the antenna steps come from the
-antenna repair itself: with the clock pre-routed it takes the design for detailed-routed and leaves
-the wires it builds from the guides (OpenROAD source, read for this).
+- rel-2 (a778b4e, then c7748ad): setup met after the tree (+0.031 ns against -0.570 ns in rel-1);
+  global route first overflowed, then the clock wires moved by its congestion rounds put hold at
+  -2.6 ns; stopped.
+- rel-3 (c2d393b to 64faa41, one clone pulled to each fix, stage keys kept): with the clock routed
+  first, global route without overflow and the repair found no setup violation and met hold (at least
+  +0.052 ns). The detailed route first stopped on pins without access point (fixed by 35ec760 and
+  160c601), then, on a new machine, ran clean in 3 h 33 min and the flow's antenna repair stopped with
+  GRT-0183 (rel-3-route-4). With 64faa41 it ran clean in 2 h 59 min and the antenna repair passed
+  (rel-3-route-5); the detailed route after the diodes started again and the run was stopped there at
+  11:28 for the run of 79c921e. No routed database of rel-3 reached the final stage.
+- place-7a and place-7b: each bank's logic in a fence along its pin row, with the conditional-sum
+  adder: bank wires down to 239 to 297 um, but setup after the placement repair -1.095 and -2.749 ns
+  against met. Not taken; with place-6a and place-6c, four fences have missed.
+- rel-4: `make signoff NUM_CORES=12` on 79c921e in the same build folder (partition stages kept, the
+  top from synthesis, since its settings changed), started at 11:28. Where it had got to when this
+  landing stopped it is in runs/alwar_rx/release3.rst.
 
 Open work:
 
-- Bank write data: the new adder is not yet in a routed layout. The read data flops still sit up to
-  1.5 mm from bank 1's pins after placement, pulled by the gather.
-- core_clk skew and the route: the late leaf groups of the top sit behind tree stages that span a memory
-  row. The router takes those nets round the memory's end, up to 1.8 mm of wire for 0.2 mm between the
-  buffers, while routed alone they go straight (runs/alwar_rx/clock_detour1.rst). In a scratch trial on
-  rel-1's tree database, the clock nets routed first and held while the signal nets routed gave a
-  skew of 0.764 ns and an insertion of 4.450 ns at slow, against 1.676 and 5.656 ns for rel-1's own
-  route of the same tree (clock-preroute-1). That pre-route is now in the route stage (rel-3).
-- The route stage's antenna repair after the detailed route stops with GRT-0183 (rel-3-route-4);
-  taking the non-default rules off the clock nets before it is the first thing to try.
-- The top's detailed route with the clock pre-route: slow to converge in two congested places of the
-  band (rel-3-route-4), and the seven clock buffer outputs without access point when the pre-routed
-  clock wires are kept recur (three sg13g2_buf_16 outputs in rel-3-route-4b, whose nets' cells had
-  not moved; each buffer has a cell abutting it). Not tried: remove the wires of only the nets that
-  the router names and route again, cut the clock wires back from the buffer outputs, and relieve the
-  two congested places (bank 0's pin row end, and the map memory between the bank rows). With this route, a full run from a clean clone at 12 threads took 5 h 26 min to the end of the top's route stage (rel-3-route-4).
+- A full release run of the current flow from a clean clone: with the blockages, the top's detailed
+  route is expected to take about an hour at 12 threads, which brings the whole run back to about
+  four hours. Not yet run.
+- The detailed route after the antenna diodes restarts from its first iteration (8,528 violations in
+  rel-3-route-5); its length with the blockages is not yet measured in the flow.
+- Bank write data: the conditional-sum adder is not yet in a routed layout; rel-1's routed miss of
+  -1.218 ns came with the carry chain. Bank read data flops still sit up to 1.7 mm from bank 1's and
+  bank 3's pins after placement, pulled by the gather; four fences at the pin row have cost more than
+  they gained.
+- core_clk skew and insertion: the pre-routed clock is in the flow, but no routed layout of it has
+  been measured (the scratch trial clock-preroute-1 gave 0.764 ns skew and 4.450 ns insertion on
+  rel-1's tree database).
+- One hold check at global route in place-7c (-0.012 ns on a scan input of bank 3's entry data)
+  against a repair margin of 0.1 ns, left to the closing round.
 - The second closing round's open net on the partition tree's root (cause in the incremental router).
 - Electrical pins and shift hold: after the trim, the second round left no open net and its layout
   meets shift hold and all but one slew pin (bank 0 A_DIN[15], 0.608 ns against 0.595 ns), with setup
   -1.351 ns on 13 endpoints (top-full-8, runs/alwar_rx/release1.rst). That round is not in the release.
+- The `routing:top_layer` 'tool:' row was not tried again since rel-1: no final top database of the
+  current flow exists yet.
 
-CI: `bash .ci/run` on a clean clone of 2d9cc12 (the flow of 160c601) with an empty HOME: CI PASS in 1,578 s (SIGNOFF_CORES=4), on the machine of rel-3-route-4. The commits after it change documents only.
+CI: `bash .ci/run` on a clean clone of 79c921e with an empty HOME: CI PASS in 1,639 s
+(SIGNOFF_CORES=4), on the machine of rel-3-route-5. The commits after it change records only.
 
 ## Targets and results
 
