@@ -86,3 +86,6 @@ Antenna repair in the hook                 80 violations, 185 diodes   39 violat
 The detailed route with the blockages converges in under half the iterations and a third of the
 time at two thirds of the threads, on 9% less wire. Its iterations are not a repeat of what the
 release run gives at 12 threads; that figure comes from the release run of 79c921e.
+
+runs/alwar_rx/place7c.png is the trial's placement (``3_place.def`` drawn by flow/alwar_rx/picture.py):
+the strips around the map memory in the middle of the bank block are left nearly empty.
