@@ -83,6 +83,11 @@ Wire, vias                                 4,059,369 um, 337,329       3,693,588
 Antenna repair in the hook                 80 violations, 185 diodes   39 violations, 107 diodes
 =========================================  ==========================  ==========================
 
+After the trial's detailed route, the antenna hook took two rounds: 39 antenna violations and 107
+diodes, the detailed route after them clean after five iterations (3,226, 235, 176, 9, 0); then 2
+violations and 2 diodes, clean after four (121, 4, 4, 0); no antenna violation left, 1,438 s for the
+hook. The whole route step (``do-5_2_route``) took 1 h 21 min 35 s at 8 threads.
+
 The detailed route with the blockages converges in under half the iterations and a third of the
 time at two thirds of the threads, on 9% less wire. Its iterations are not a repeat of what the
 release run gives at 12 threads; that figure comes from the release run of 79c921e.
