@@ -104,7 +104,9 @@ Open work:
   route is expected to take about an hour at 12 threads, which brings the whole run back to about
   four hours. Not yet run.
 - The detailed route after the antenna diodes restarts from its first iteration (8,528 violations in
-  rel-3-route-5); its length with the blockages is not yet measured in the flow.
+  rel-3-route-5). With the blockages, in the scratch trial, the hook's two rounds (109 diodes) took
+  24 min and left no antenna violation, and the whole route step 1 h 22 min at 8 threads (place-7c);
+  not yet measured in a release run.
 - Bank write data: the conditional-sum adder is not yet in a routed layout; rel-1's routed miss of
   -1.218 ns came with the carry chain. Bank read data flops still sit up to 1.7 mm from bank 1's and
   bank 3's pins after placement, pulled by the gather; four fences at the pin row have cost more than
