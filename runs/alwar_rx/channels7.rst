@@ -94,3 +94,30 @@ release run gives at 12 threads; that figure comes from the release run of 79c92
 
 runs/alwar_rx/place7c.png is the trial's placement (``3_place.def`` drawn by flow/alwar_rx/picture.py):
 the strips around the map memory in the middle of the bank block are left nearly empty.
+
+Flow database of the trial
+--------------------------
+
+The scratch clone then ran the route stage's fill step and the flow's final steps (``do-5_3_fillcell``
+to ``do-6_report``, 2 threads) and the project's clock report (flow/alwar_rx/report_clock.tcl) on its
+``6_final.odb`` with the flow's extracted parasitics. No closing round and no sign-off run were made
+on it. Figures at slow unless named:
+
+- Setup: -3.187 ns in the functional mode (TNS -176.2 ns), all on bank write data: bank 0
+  ``A_DIN[31]`` -3.19, ``A_DIN[25]`` -2.70, bank 2 ``A_DIN[31]`` -2.55 ns; the asynchronous group
+  -0.30 ns (reset of ``u_pop.pop_position``). At fast +0.937 ns.
+- Hold: +0.067 ns (functional, slow), +0.017 ns (functional and shift, fast); shift mode at slow
+  -0.423 ns on one scan input of the SPI pin synchroniser (``u_spi_slave.u_pin_sync.stage1_q[2]/SCD``).
+- core_clk at the top's 5,431 flops: 3.719 to 4.429 ns (spread 0.710 ns) at slow, 1.693 to 2.118 ns
+  (0.424 ns) at fast; the four partition clock pins at 2.084 to 2.087 ns (slow), 0.980 to 0.984 ns
+  (fast); memories' clock pins 4.089 to 4.419 ns. Result pins spread 0.544 ns (latest) and 0.469 ns
+  (earliest) at slow.
+
+The worst path (runs/alwar_rx/place7c_path.txt) runs from bank 0's read data flop ``read_data[5]``
+to ``A_DIN[31]`` in 9.80 ns of data path: the flop's output drives 160 fF (slew 1.01 ns, 1.03 ns of
+delay), then the add's block carries ripple through about 30 gates, and three hold delay cells
+(``sg13g2_dlygate4sd3_1``, 0.69 ns each, 2.07 ns in all) sit on the path, two of them in the carry
+chain itself. The route stage's repair put them in on global-route parasitics, where it found no
+setup violation; with the extracted wires that slack is gone. So the bank paths' miss after routing
+has three parts that can each be worked on: hold cells placed on shared logic of a setup-critical
+path, the read data flop's long output net, and the block carry chain's length.
