@@ -107,13 +107,16 @@ Open work:
   rel-3-route-5). With the blockages, in the scratch trial, the hook's two rounds (109 diodes) took
   24 min and left no antenna violation, and the whole route step 1 h 22 min at 8 threads (place-7c);
   not yet measured in a release run.
-- Bank write data: the conditional-sum adder is not yet in a routed layout; rel-1's routed miss of
-  -1.218 ns came with the carry chain. Bank read data flops still sit up to 1.7 mm from bank 1's and
-  bank 3's pins after placement, pulled by the gather; four fences at the pin row have cost more than
-  they gained.
-- core_clk skew and insertion: the pre-routed clock is in the flow, but no routed layout of it has
-  been measured (the scratch trial clock-preroute-1 gave 0.764 ns skew and 4.450 ns insertion on
-  rel-1's tree database).
+- Bank write data: on the scratch trial's routed flow database (place-7c, before any closing round)
+  setup is -3.187 ns, all on bank write data. The worst path carries three hold delay cells (2.07 ns)
+  that the route stage's hold repair put on the add's shared logic, a read data flop driving 160 fF
+  with a 1.01 ns slew, and a block carry chain of about 30 gates (runs/alwar_rx/channels7.rst,
+  place7c_path.txt). Bank read data flops still sit up to 1.7 mm from bank 1's and bank 3's pins after
+  placement; four fences at the pin row have cost more than they gained.
+- core_clk skew and insertion: on the same scratch database the top's flops span 3.719 to 4.429 ns
+  at slow (0.710 ns) and the four partition clock pins 2.084 to 2.087 ns; the flat figure over both
+  levels (the specification's skew of 0.7 ns and insertion of 6.0 ns) needs the project's clock
+  report on a sign-off run, which has not been made on this flow.
 - One hold check at global route in place-7c (-0.012 ns on a scan input of bank 3's entry data)
   against a repair margin of 0.1 ns, left to the closing round.
 - The second closing round's open net on the partition tree's root (cause in the incremental router).
