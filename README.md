@@ -78,8 +78,8 @@ run:
   global-route wire 4.38 m against 5.12 m, and a detailed route clean after 8 iterations in 57 min at
   8 threads, against 17 iterations and 3 h 03 min at 12 threads without them (rel-3-route-5).
 
-Runs since the release (records in runs/alwar_rx/release2.rst, release3.rst, channels7.rst and
-bank_fence6.rst, one row each in runs/README.rst):
+Runs since the release (records in runs/alwar_rx/release2.rst, release3.rst, release4.rst,
+channels7.rst and bank_fence6.rst, one row each in runs/README.rst):
 
 - rel-2 (a778b4e, then c7748ad): setup met after the tree (+0.031 ns against -0.570 ns in rel-1);
   global route first overflowed, then the clock wires moved by its congestion rounds put hold at
@@ -96,7 +96,7 @@ bank_fence6.rst, one row each in runs/README.rst):
   against met. Not taken; with place-6a and place-6c, four fences have missed.
 - rel-4: `make signoff NUM_CORES=12` on 79c921e in the same build folder (partition stages kept, the
   top from synthesis, since its settings changed), started at 11:28. Where it had got to when this
-  landing stopped it is in runs/alwar_rx/release3.rst.
+  landing stopped it is in runs/alwar_rx/release4.rst.
 
 Open work:
 
