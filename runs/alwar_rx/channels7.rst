@@ -121,3 +121,16 @@ chain itself. The route stage's repair put them in on global-route parasitics, w
 setup violation; with the extracted wires that slack is gone. So the bank paths' miss after routing
 has three parts that can each be worked on: hold cells placed on shared logic of a setup-critical
 path, the read data flop's long output net, and the block carry chain's length.
+
+Sign-off's routing check on the trial's flow database
+-----------------------------------------------------
+
+``signoff run signoff/alwar_rx.toml --only routing -j 2`` in the scratch clone (698 s): 4 of 7 items
+pass. ``top_layer`` reads 103 nets on TopMetal2, the bond pads as before (the 'tool:' row, unchanged
+on this layout). New against rel-1: four spacing violations on the partition clock trunk, which is
+drawn at double width under its non-default rule: three on Metal2 on ``partition_clock_north_net``
+at (1,291.7, 1,631.1) um and one on TopMetal1 on ``partition_clock_root_net`` at (2,168.6,
+1,338.0) um. The router's own count was 0. The antenna hook takes the trunk's rule off before its
+repair, so the router's later rounds no longer know the trunk's width-dependent spacing; whether
+that or the router's skipped LEF58 rules (sign-off's note) causes them was not traced. Wire length
+3.690 m by sign-off's count.

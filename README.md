@@ -123,8 +123,10 @@ Open work:
 - Electrical pins and shift hold: after the trim, the second round left no open net and its layout
   meets shift hold and all but one slew pin (bank 0 A_DIN[15], 0.608 ns against 0.595 ns), with setup
   -1.351 ns on 13 endpoints (top-full-8, runs/alwar_rx/release1.rst). That round is not in the release.
-- The `routing:top_layer` 'tool:' row was not tried again since rel-1: no final top database of the
-  current flow exists yet.
+- The `routing:top_layer` 'tool:' row, tried again on the scratch trial's flow database (place-7c):
+  unchanged, the 103 bond pads on TopMetal2. The same check found four spacing violations on the
+  double-width partition clock trunk (three on Metal2, one on TopMetal1) that the router did not
+  count; cause not traced (the antenna hook takes the trunk's rule off before its repair).
 
 CI: `bash .ci/run` on a clean clone of 79c921e with an empty HOME: CI PASS in 1,639 s
 (SIGNOFF_CORES=4), on the machine of rel-3-route-5. The commits after it change records only.
