@@ -14,4 +14,8 @@ of 79c921e gives at 12 threads, and the partition's are those of rel-3 (the same
 - Route stage, global route step (18 min 02 s): 4,375,728 um after 23 extra rounds, no overflow; no
   setup violation; hold repair to -0.012 ns on one scan input (bank 3 ``entry_data[5]/SCD``) against
   its margin of 0.1 ns; 293 antenna diodes; 1,386 clock wires removed and 1,571 guides kept.
-- Detailed route from 11:59: 22,301 violations after the first iteration.
+- Detailed route from 11:59 (``Took 1915 seconds``, 32 min): violations after each iteration 22,301,
+  5,895, 5,578, 142, 13, 9, 9 and 0, clean after the eighth, with 3,693,387 um of wire, against 17
+  iterations and 10,996 s on rel-3's placement at the same thread count (rel-3-route-5).
+- Antenna hook: the non-default rule taken off 169 nets, 38 antenna violations, 80 diodes; the
+  detailed route after them then ran.
