@@ -100,9 +100,9 @@ channels7.rst and bank_fence6.rst, one row each in runs/README.rst):
 
 Open work:
 
-- A full release run of the current flow from a clean clone: with the blockages, the top's detailed
-  route is expected to take about an hour at 12 threads, which brings the whole run back to about
-  four hours. Not yet run.
+- A full release run of the current flow from a clean clone. With the blockages the top's detailed
+  route took 32 min at 12 threads in rel-4 (3 h 03 min before), which should bring the whole run back
+  to about four hours. Not yet run to its end.
 - The detailed route after the antenna diodes restarts from its first iteration (8,528 violations in
   rel-3-route-5). With the blockages, in the scratch trial, the hook's two rounds (109 diodes) took
   24 min and left no antenna violation, and the whole route step 1 h 22 min at 8 threads (place-7c);
