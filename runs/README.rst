@@ -701,3 +701,16 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 0 (first detailed route); 8,528 after the antenna repair's first iteration, stopped
      - -
      - alwar_rx/release3.rst
+   * - rel-4
+     - alwar_rx
+     - 79c921e (in rel-3's build folder; partition kept, top from synthesis)
+     - placement, tree and global route as place-7c; detailed route clean after 8 iterations in
+       32 min at 12 threads (3,693,387 um); antenna hook first round 38 violations, 80 diodes, routed
+       clean again; stopped by the landing in the second round's detailed route
+     - +0.005 (tree); none at global route
+     - -
+     - -0.012 (global route, one scan input)
+     - 0
+     - 0 (detailed route and first antenna round)
+     - -
+     - alwar_rx/release4.rst

@@ -17,5 +17,10 @@ of 79c921e gives at 12 threads, and the partition's are those of rel-3 (the same
 - Detailed route from 11:59 (``Took 1915 seconds``, 32 min): violations after each iteration 22,301,
   5,895, 5,578, 142, 13, 9, 9 and 0, clean after the eighth, with 3,693,387 um of wire, against 17
   iterations and 10,996 s on rel-3's placement at the same thread count (rel-3-route-5).
-- Antenna hook: the non-default rule taken off 169 nets, 38 antenna violations, 80 diodes; the
-  detailed route after them then ran.
+- Antenna hook: the non-default rule taken off 169 nets; first round 38 antenna violations and 80
+  diodes, the detailed route after them clean after seven iterations (2,792, 249, 164, 47, 9, 9, 0);
+  second round 3 violations and 7 diodes, its detailed route under way at 12:54.
+
+The landing at about 13:00 stopped the run there, inside the route stage, so the stage has no stamp
+and its files are redone by the next run; the stages up to the tree keep their keys in this build
+folder. The run has no final layout, closing round or sign-off.
