@@ -706,7 +706,7 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 79c921e (in rel-3's build folder; partition kept, top from synthesis)
      - placement, tree and global route as place-7c; detailed route clean after 8 iterations in
        32 min at 12 threads (3,693,387 um); antenna hook first round 38 violations, 80 diodes, routed
-       clean again; stopped by the landing in the second round's detailed route
+       clean again; stopped in the second round's detailed route
      - +0.005 (tree); none at global route
      - -
      - -0.012 (global route, one scan input)

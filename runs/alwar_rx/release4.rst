@@ -21,6 +21,6 @@ of 79c921e gives at 12 threads, and the partition's are those of rel-3 (the same
   diodes, the detailed route after them clean after seven iterations (2,792, 249, 164, 47, 9, 9, 0);
   second round 3 violations and 7 diodes, its detailed route under way at 12:54.
 
-The landing at about 13:00 stopped the run there, inside the route stage, so the stage has no stamp
+The run was stopped there at about 13:00, inside the route stage, so the stage has no stamp
 and its files are redone by the next run; the stages up to the tree keep their keys in this build
 folder. The run has no final layout, closing round or sign-off.

@@ -95,8 +95,8 @@ channels7.rst and bank_fence6.rst, one row each in runs/README.rst):
   adder: bank wires down to 239 to 297 um, but setup after the placement repair -1.095 and -2.749 ns
   against met. Not taken; with place-6a and place-6c, four fences have missed.
 - rel-4: `make signoff NUM_CORES=12` on 79c921e in the same build folder (partition stages kept, the
-  top from synthesis, since its settings changed), started at 11:28. Where it had got to when this
-  landing stopped it is in runs/alwar_rx/release4.rst.
+  top from synthesis, since its settings changed), started at 11:28: the top routed clean in 32 min and the run was
+  stopped at about 13:00 in the antenna repair's second round (runs/alwar_rx/release4.rst).
 
 Open work:
 
