@@ -451,7 +451,7 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - this table
    * - rx-full-6
      - rx_channel
-     - a2c8d35 (partition RTL), lock of this session
+     - a2c8d35 (partition RTL), lock as copied at that time
      - full sign-off with --record on rx-full-5's database: SIGNOFF PASS
      - +0.292
      - 0

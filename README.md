@@ -25,7 +25,7 @@ full sign-off of both levels, the project's reports and the hand-off views
 are that run's unless a row names another. The commits after b9a949b add the gated-branch trim to the
 closing round (0d91f51, measured on a copy of the release's database as top-trim-1 and top-full-7, not
 part of the release), the changes listed below (bank adder, mutant proof, route settings), records
-and documents. The CI result of the latest landing is given at the end of this section.
+and documents. The CI result of the latest commit that changes more than records is given at the end of this section.
 
 - Partition `rx_channel`: **SIGNOFF PASS** (29 checks; setup +0.292 ns, hold +0.031 ns, drc and lvs
   clean, static drop 0.122%).
