@@ -281,15 +281,22 @@ module gather #(
     .saturated (scaled_imag_saturated)
   );
 
-  // CORDIC units: unit 0 also finds the reference phase, then both take raw entries in turn
+  // CORDIC units: unit 0 also finds the reference phase, then both take raw entries in turn.
+  // An entry's angle is the low 16 bits of -(tone x phase), formed over two cycles: the two
+  // partial products first (tone bits 7:0 by the whole phase, and tone bits 14:8 by phase bits
+  // 7:0, which is all that reaches the low 16 bits), then their sum. In one cycle the product was
+  // the top's worst setup path at slow (about 6.5 ns of logic, release run rel-5).
   typedef enum logic [1:0] {
     DISPATCH_IDLE,
+    DISPATCH_PRODUCT,
     DISPATCH_ANGLE,
     DISPATCH_START
   } dispatch_state_t;
 
   dispatch_state_t dispatch_state;
   logic [14:0] tone_q;
+  logic [15:0] product_low_q;
+  logic [7:0]  product_high_q;
   logic [15:0] angle_q;
   logic [1:0]  unit_busy;
   logic [1:0]  unit_done;
@@ -308,6 +315,8 @@ module gather #(
       dispatch_state <= DISPATCH_IDLE;
       dispatch_ptr <= '0;
       tone_q <= '0;
+      product_low_q <= '0;
+      product_high_q <= '0;
       angle_q <= '0;
       unit_entry[0] <= '0;
       unit_entry[1] <= '0;
@@ -316,11 +325,16 @@ module gather #(
         DISPATCH_IDLE: begin
           if (phase_valid && undispatched != 3'd0 && unit_busy != 2'b11) begin
             tone_q <= raw_tone[dispatch_ptr];
-            dispatch_state <= DISPATCH_ANGLE;
+            dispatch_state <= DISPATCH_PRODUCT;
           end
         end
+        DISPATCH_PRODUCT: begin
+          product_low_q <= 16'(tone_q[7:0] * phase_q);
+          product_high_q <= 8'(tone_q[14:8] * phase_q[7:0]);
+          dispatch_state <= DISPATCH_ANGLE;
+        end
         DISPATCH_ANGLE: begin
-          angle_q <= -16'(tone_q * phase_q);
+          angle_q <= -(product_low_q + {product_high_q, 8'd0});
           dispatch_state <= DISPATCH_START;
         end
         default: begin

@@ -743,3 +743,16 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 0 (router); drc pass; routing check: top_layer 'tool:' row only
      - -
      - alwar_rx/release5.rst
+   * - round3-trial
+     - alwar_rx
+     - 5f96d91 (scratch, on rel-5's layout after round 2)
+     - a third closing round with the second round's settings, timed by rel-5's full sign-off run,
+       then sign-off's timing check: ten hold delay cells on failing paths made smaller, two repeater
+       chains, 5 cells sized, 28 pin swaps; bank write data better, the gather's angle path worse
+     - -0.350 (sign-off timing; -0.268 before)
+     - -1.72 (-2.57 before)
+     - +0.050
+     - 0
+     - -
+     - -
+     - alwar_rx/round3.rst

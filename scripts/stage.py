@@ -15,9 +15,11 @@ from pathlib import Path
 
 STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
 
-# Closing rounds, each after the sign-off run that times it, then the partition's views
-LATER = ["signoff1", "eco1", "signoff2", "eco2", "abstract"]
+# Closing rounds, each after the sign-off run that times it, then the partition's views. The
+# top's third round follows its second.
+LATER = ["signoff1", "eco1", "signoff2", "eco2", "abstract", "signoff3", "eco3"]
 ORDER = STAGES + LATER
+PREVIOUS = {"signoff3": "eco2"}
 
 OUTPUTS = {
     "synth": ["1_2_yosys.v", "1_2_yosys.sdc"],
@@ -41,7 +43,7 @@ HOOKS = {
 }
 
 # The rounds end with the flow's own final report and GDS.
-HOOKS["eco1"] = HOOKS["eco2"] = HOOKS["final"]
+HOOKS["eco1"] = HOOKS["eco2"] = HOOKS["eco3"] = HOOKS["final"]
 HOOKS["abstract"] = []
 
 
@@ -103,7 +105,7 @@ def stage_inputs(level, stage):
     for variable in HOOKS[stage]:
         files += hooks.get(variable, [])
     files = with_sourced(files, level)
-    if stage in ("floorplan", "eco1", "eco2", "abstract"):
+    if stage in ("floorplan", "eco1", "eco2", "eco3", "abstract"):
         files = [config] + files
     return files
 
@@ -116,9 +118,10 @@ def key(level, stage, stamps, extra, values):
     digest = hashlib.sha256()
     index = ORDER.index(stage)
     if index > 0:
-        previous = stamps / ORDER[index - 1]
+        name = PREVIOUS.get(stage, ORDER[index - 1])
+        previous = stamps / name
         if not previous.is_file():
-            fail(f"{level} {stage}: stage {ORDER[index - 1]} has no stamp, run it first")
+            fail(f"{level} {stage}: stage {name} has no stamp, run it first")
         digest.update(previous.read_bytes())
     digest.update(stage.encode())
     for path in stage_inputs(level, stage) + extra:

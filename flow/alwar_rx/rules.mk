@@ -123,7 +123,7 @@ alwar_rx-clean:
 	rm -rf $(ALWAR_RX_WORK)
 
 # Closing rounds
-# The routed top is closed by two ECO rounds, each timed with the parasitics of a sign-off run on
+# The routed top is closed by three ECO rounds, each timed with the parasitics of a sign-off run on
 # the layout before it (runs/alwar_rx/route3.rst, runs/alwar_rx/eco.rst). Cells beside the
 # memories leave first. The second round adds repeaters on the long nets of failing paths,
 # which the first cannot buffer. A failing check in those runs is what the rounds are for, so
@@ -208,4 +208,47 @@ alwar_rx-eco2-run:
 	  cp $(abspath $(ALWAR_RX_LOGS))/6_2_round_check.log $(abspath $(ALWAR_RX_LOGS))/6_2_round_reverted.log; \
 	fi
 
-alwar_rx-closed: alwar_rx-eco2
+# A third round starts from the layout that stands after the second, timed by a sign-off run of
+# its own, and stands only where the parasitics check passes after it (runs/alwar_rx/round3.rst).
+ALWAR_RX_ROUND2_KEPT = $(ALWAR_RX_RESULTS)/round2
+ALWAR_RX_ROUND3 = ALWAR_RX_ECO_HOLD_MARGIN=$(ALWAR_RX_ECO_HOLD_MARGIN) ALWAR_RX_ECO_REPEATER_SPACING=300
+
+.PHONY: alwar_rx-signoff3 alwar_rx-eco3 alwar_rx-signoff3-run alwar_rx-eco3-run
+
+alwar_rx-signoff3: alwar_rx-eco2
+	$(ALWAR_RX_STAGED) signoff3 $(ALWAR_RX_RESULTS) --writes $(addprefix $(ALWAR_RX_CLOSE_RUNS)4/,$(ALWAR_RX_CLOSE_READS)) \
+	  $(ALWAR_RX_RESULTS)/6_eco2.odb $(addprefix $(ALWAR_RX_ROUND2_KEPT)/,$(ALWAR_RX_ROUND_KEEP)) -- \
+	  $(MAKE) --no-print-directory alwar_rx-signoff3-run
+
+alwar_rx-signoff3-run:
+	@if [ -f $(ALWAR_RX_RESULTS)/6_eco3.odb ] && cmp -s $(ALWAR_RX_RESULTS)/6_final.odb $(ALWAR_RX_RESULTS)/6_eco3.odb; then \
+	  echo "closing: FAIL 6_final.odb is the third round's, delete $(ALWAR_RX_RESULTS)/stamps/eco2 to run the second again"; \
+	  exit 1; fi
+	cp $(ALWAR_RX_RESULTS)/6_final.odb $(ALWAR_RX_RESULTS)/6_eco2.odb
+	mkdir -p $(ALWAR_RX_ROUND2_KEPT)
+	cd $(ALWAR_RX_RESULTS) && cp $(ALWAR_RX_ROUND_KEEP) $(abspath $(ALWAR_RX_ROUND2_KEPT))/
+	cp $(ALWAR_RX_LOGS)/6_0_eco_shift.log $(ALWAR_RX_LOGS)/6_0_eco_func.log $(ALWAR_RX_ROUND2_KEPT)/
+	-$(SIGNOFF) run signoff/alwar_rx.toml --only timing -j 4 --out $(ALWAR_RX_CLOSE_RUNS)4
+
+alwar_rx-eco3: alwar_rx-signoff3
+	$(ALWAR_RX_STAGED) eco3 $(ALWAR_RX_RESULTS) $(ALWAR_RX_RESULTS)/6_eco2.odb $(ALWAR_RX_ROUND_INPUTS) \
+	  $(addprefix $(ALWAR_RX_CLOSE_RUNS)4/,$(ALWAR_RX_CLOSE_READS)) $(ALWAR_RX_ROUND3) \
+	  --writes $(ALWAR_RX_ROUND_WRITES) $(ALWAR_RX_RESULTS)/6_eco3.odb -- \
+	  $(MAKE) --no-print-directory alwar_rx-eco3-run
+
+alwar_rx-eco3-run:
+	$(MAKE) --no-print-directory alwar_rx-eco ALWAR_RX_ECO_SOURCE=$(ALWAR_RX_RESULTS)/6_eco2.odb \
+	  ALWAR_RX_ECO_PARASITICS=$(ALWAR_RX_CLOSE_RUNS)4/parasitics $(ALWAR_RX_ROUND3)
+	cp $(ALWAR_RX_RESULTS)/6_final.odb $(ALWAR_RX_RESULTS)/6_eco3.odb
+	-$(SIGNOFF) run signoff/alwar_rx.toml --only parasitics -j 4 --out $(ALWAR_RX_CLOSE_RUNS)5 \
+	  > $(ALWAR_RX_LOGS)/6_3_round_check.log 2>&1
+	@if grep -q '^PASS  parasitics' $(ALWAR_RX_LOGS)/6_3_round_check.log; then \
+	  echo "closing: the third round's layout stands (parasitics pass)"; \
+	else \
+	  grep -E '^(FAIL|OPEN|PASS|N/A) |^ +fail' $(ALWAR_RX_LOGS)/6_3_round_check.log; \
+	  echo "closing: NOTE the third round's layout fails sign-off's parasitics check, so the second round's stands"; \
+	  cd $(ALWAR_RX_ROUND2_KEPT) && cp $(ALWAR_RX_ROUND_KEEP) $(abspath $(ALWAR_RX_RESULTS))/; \
+	  cp $(abspath $(ALWAR_RX_LOGS))/6_3_round_check.log $(abspath $(ALWAR_RX_LOGS))/6_3_round_reverted.log; \
+	fi
+
+alwar_rx-closed: alwar_rx-eco3
