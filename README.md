@@ -44,9 +44,11 @@ below are rel-5's unless a line names another run.
     44f95ee; the rows are gone from signoff/pending since;
   - record: the setup figure moved from the recorded -1.218 ns; runs/signoff.csv was renewed after
     the run with `signoff run signoff/alwar_rx.toml --only slack --record` on the same layout.
-- Project reports on rel-5 (flat timing, core clock, lane capture, drop): under way when the run was
-  stopped at 18:47; the partition's had passed, the top's had not ended, so they give no
-  result. The core clock and lane figures below stay rel-1's.
+- Project reports on rel-5: the partition's passed in the run; the top's were run afterwards on the
+  same layout and sign-off data (`make reports-alwar_rx` in rel-5's build folder,
+  runs/reports/rel5_top_summary.txt). All pass but two: flat setup -0.268 ns (as at sign-off) and
+  the skew budget's part for the top's own registers, 0.314 ns late against 0.25 ns; the whole
+  core_clk skew is 0.698 ns at slow against 0.7 ns (1.913 ns in rel-1) and insertion 4.755 ns.
 - Hand-off views: not built from rel-5 (same reason); Release 1.0 built and read back 20 of 20.
 
 From the route stage to the end, in rel-5 (records in runs/alwar_rx/release5.rst):
@@ -62,19 +64,26 @@ The second round took 67 of the route stage's hold delay cells on failing paths 
 hold allowed and put in 33 repeater chains on long nets of failing paths; on the route stage's
 database the worst bank path carried three such delay cells (2.07 ns).
 
-After rel-5, main carries one more flow change: 6c2bd96 gives the clock trunk the closing round's rule
-(double width on Metal3 to Metal5 only) from the tree stage on, judged on rel-5's routed database in
-a scratch trial (trunk-ndr-1, runs/alwar_rx/trunk_rule1.rst: the routing check's four spacing
-violations gone, partition clock pins 0.02 ns later). No full run has used it yet.
+After rel-5, main carries these changes, which no full run has finished with yet:
+
+- 6c2bd96 gives the clock trunk the closing round's rule (double width on Metal3 to Metal5 only) from
+  the tree stage on, judged on rel-5's routed database in a scratch trial (trunk-ndr-1,
+  runs/alwar_rx/trunk_rule1.rst: the routing check's four spacing violations gone, partition clock
+  pins 0.02 ns later).
+- d5bc914 forms the gather's entry angle over two cycles (runs/alwar_rx/angle_pipeline.rst: rel-5's
+  worst path was this one-cycle product; bench 15 of 15, 2,056 cycles a record, no dropped frame),
+  adds a third closing round to the top's flow (runs/alwar_rx/round3.rst: on rel-5's layout it took
+  the failing endpoints from 27 to 19 and bank 1's write data from -0.238 to -0.190 ns, but made the
+  angle path 0.08 ns worse), and runs the two full sign-off runs side by side.
 
 CI: `bash .ci/run` on a clean clone of 6c2bd96 with an empty HOME: CI PASS in 1,431 s
 (SIGNOFF_CORES=4), on the machine of rel-5. The commits after it change records and documents only.
 
 Open work:
 
-- Top setup, the last 27 endpoints (-0.268 ns): a third closing round on rel-5's layout, or the
-  rounds of a new run, were not run. The gather's phase-to-angle path (a chain of 12 XOR stages) leads
-  after the rounds; it was not examined on the earlier databases.
+- Top setup, the last 27 endpoints of rel-5 (-0.268 ns): the angle path is changed in the RTL and the
+  bank paths get a third closing round (d5bc914); a top run from synthesis on d5bc914 has not
+  finished yet.
 - Bank write data: the bank update logic still lies up to about 1 mm from its memory's pins after
   placement (bank 3's `A_DIN[2]` net at 230 fF on the routed flow database of the scratch trial
   place-7c, whose placement rel-5 repeats); four fences along the pin
@@ -82,11 +91,9 @@ Open work:
   specification's reach of about 100 um per bank path is not met.
 - A full run from a clean clone of the current flow (6c2bd96). The route stage takes about an hour at
   11 threads and the closing rounds and sign-off runs about two hours more.
-- The project's reports and the hand-off views on rel-5's layout, which the stop of the run left
-  without a result.
-- core_clk skew and insertion over both levels (signoff/pending): rel-1's figures stand (1.913 ns
-  and 6.008 ns at slow); on rel-5's flow database before the closing rounds the top's flops span
-  3.739 to 4.415 ns at slow and the partition clock pins 2.084 to 2.096 ns.
+- The hand-off views on rel-5's layout were not built (the stop of the run came first).
+- core_clk skew budget, the top's own part (signoff/pending): 0.314 ns late against 0.25 ns at slow
+  in rel-5; the whole skew (0.698 ns) and insertion (4.755 ns) are met.
 - The `routing:top_layer` 'tool:' row: tried again in rel-5's full sign-off: unchanged, the 103 bond pads.
 
 ## Targets and results
@@ -103,10 +110,10 @@ commit 44f95ee, runs/alwar_rx/release5.rst).
 | Hold, top | >= 0 | +0.050 ns, met at every corner in both modes | rel-5 |
 | Throughput | no dropped frame | 0 dropped frames | rel-1 (bench workload) |
 | Record time | about 2,050 cycles, goal 2,080 | 2,056 core cycles | rel-1 (bench workload) |
-| Lane window | slack >= 0 at both corners, spread <= 0.5 ns, insertion <= 3.5 ns | setup +0.867 to +0.881 ns and hold +0.793 to +0.821 ns at slow, +1.104 to +1.111 and +1.163 to +1.173 ns at fast; lanes within 14 ps; spread at most 0.393 ns; insertion at most 2.335 ns | rel-1 (runs/reports/lane_capture_rel1.txt) |
-| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat, flops only | 6.008 ns, skew 1.913 ns at slow (2.890 and 1.064 ns at fast); with the trim 5.418 ns and 1.328 ns (0.728 ns at fast); branch mismatch 0.064 ns | rel-1 (runs/reports/core_clock_rel1.txt), top-trim-1 (core_clock_trim1.txt) |
-| Result pin spread <= 0.6 ns | both edges | 0.547 ns slow, 0.477 ns fast | rel-1 |
-| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.118% VDD, 0.122% VSS; top VDD 1.480%, VSS 1.456%; totals 1.599% and 1.578% | rel-1 |
+| Lane window | slack >= 0 at both corners, spread <= 0.5 ns, insertion <= 3.5 ns | setup +0.870 to +0.921 ns and hold +0.812 to +0.824 ns at slow, +1.104 to +1.128 and +1.174 to +1.175 ns at fast; spread at most 0.393 ns; insertion at most 2.316 ns | rel-5 (runs/reports/rel5_top_summary.txt) |
+| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat, flops only | insertion 4.755 ns, skew 0.698 ns at slow (2.147 and 0.346 ns at fast); by part 0.325 ns inside a partition (0.35), 0.057 ns branch mismatch (0.10), the top's registers 0.314 ns late (0.25, missed) | rel-5 (runs/reports/rel5_top_summary.txt) |
+| Result pin spread <= 0.6 ns | both edges | 0.543 ns slow, 0.473 ns fast | rel-5 |
+| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.118% VDD, 0.122% VSS; top VDD 1.391%, VSS 1.455%; totals 1.510% and 1.577% | rel-5 (project report) |
 | DRC, LVS | clean | partition clean; top DRC (3 of 3) and LVS (28 of 28) clean | rel-5 |
 | Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | rel-1 (reports) |
 | Die | 1.6:1, at most 11,924,640 um2 | 4,368 x 2,730 um = 1.600, 11,924,640 um2 | rel-1 |
