@@ -661,3 +661,10 @@ Figures are from rel-1 at the slow corner unless stated.
        on TopMetal2)
 
 The lane window, the result pins' spread, the static drop of both levels, DRC and LVS are met in rel-1.
+
+The later full sign-off rel-5 (commit 44f95ee, no views built) leaves the top with setup -0.268 ns on
+27 endpoints at slow (the gather's one-cycle angle product, then bank 1's write data) and the bond-pad
+row; hold in both modes, slew, capacitance, DRC, LVS and the static drop are met, core_clk skew over
+both levels is 0.698 ns and insertion 4.755 ns at slow (runs/alwar_rx/release5.rst,
+runs/reports/rel5_top_summary.txt). The views above stay those of Release 1.0 until a run builds new
+ones.

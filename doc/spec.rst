@@ -244,7 +244,10 @@ bypass the correction and the rotation for raw calibration records. Waves of a c
 part are sent as zero, and when a1 is absent the rotation is skipped and flagged.
 
 One CORDIC of 16 iterations, two per cycle on 20-bit values, serves both the vectoring and the phasor
-generation, so a result is ready nine cycles after its start. The reference phase has 16 bits (one turn =
+generation, so a result is ready nine cycles after its start. An entry's angle, minus *k* times the
+reference phase in 16 bits, is formed over two cycles before its CORDIC starts (two partial products,
+then their sum), so that no step carries the whole 15 x 16 bit product; handing an entry to a CORDIC
+takes four cycles. The reference phase has 16 bits (one turn =
 65,536) and is within 2.5 units for an a1 wave of magnitude 4,096 or more, but about 10 units at 1,024,
 so the reference tone should be strong. An error of one unit becomes *k* units on tone *k*, which is why
 records are checked bit-exactly against the model rather than with a tolerance. The phasor has an error
@@ -1069,10 +1072,13 @@ Status of the figures
 ---------------------
 
 Both levels have been built from a clean checkout, routed and run through the full sign-off in one
-``make signoff`` (Release 1.0, run rel-1, commit b9a949b). The partition is signed off. The top is not:
-its setup at slow, one shift-mode hold path and a few electrical pins miss, and the routing check
-counts the bond pads as routing. The run table in runs/ names the run behind every other figure. The
-sizes and margins derived above are kept as the budgets that those runs are judged against.
+``make signoff`` (Release 1.0, run rel-1, commit b9a949b). The latest full sign-off of both levels is
+rel-5 (commit 44f95ee, with the partition's stages and the top's up to the tree kept from earlier
+runs of the same inputs). The partition is signed off. The top is not: in rel-5 its setup at slow
+misses by 0.268 ns on 27 endpoints, and the routing check counts the bond pads as routing. The gather's
+two-cycle angle (above) and a third closing round came after rel-5 and are not in a finished layout
+yet. The run table in runs/ names the run behind every other figure. The sizes and margins derived
+above are kept as the budgets that those runs are judged against.
 
 .. list-table::
    :header-rows: 1
@@ -1086,15 +1092,20 @@ sizes and margins derived above are kept as the budgets that those runs are judg
      - top testbench ``workload`` run at sign-off (rel-1)
    * - partition: setup +0.292 ns, hold +0.031 ns, 54.8 mW, 0.118% static drop, DRC and LVS clean
      - rel-1
-   * - top: setup -1.218 ns (bank 3 write data), functional hold met, shift hold -0.038 ns, LVS clean,
-       static drop 1.480% (VDD) and 1.456% (VSS) against the top's share of 2.5%
+   * - top: setup -0.268 ns (the gather's one-cycle angle product, then bank 1 write data), hold met
+       at every corner in both modes (+0.050 ns), DRC and LVS clean, static drop 1.391% (VDD) and
+       1.455% (VSS) against the top's share of 2.5%
+     - rel-5 (full sign-off; drop from the project's report on the same layout)
+   * - lane window from the pads: setup +0.870 ns and hold +0.812 ns at worst at slow, spread at most
+       0.393 ns, insertion at most 2.316 ns
+     - lane capture report on rel-5's layout
+   * - core_clk: 0.325 ns inside a partition, 0.057 ns between the partition pins, the top's registers
+       up to 0.314 ns later than the partitions' latest (budget 0.25 ns, missed), 0.698 ns of skew and
+       4.755 ns of insertion over both levels at slow
+     - core clock report on rel-5's layout
+   * - top in rel-1, for comparison: setup -1.218 ns, shift hold -0.038 ns, core_clk skew 1.913 ns and
+       insertion 6.008 ns at slow
      - rel-1
-   * - lane window from the pads: setup +0.867 ns and hold +0.793 ns at worst at slow, spread at most
-       0.393 ns, insertion at most 2.335 ns
-     - lane capture report in rel-1
-   * - core_clk: 0.325 ns inside a partition, 0.064 ns between the partition pins, 1.913 ns of skew and
-       6.008 ns of insertion over both levels at slow
-     - core clock report in rel-1
    * - core_clk with the closing round's gated-branch trim: 1.328 ns of skew and 5.418 ns of insertion
        at slow, setup -1.216 ns
      - top-trim-1 and top-full-7, on a copy of the release's routed database (not in the release)
