@@ -59,6 +59,20 @@ sta_session() {
   session "$name" env "$@" timeout 3600 sta -no_init -no_splash -threads "$THREADS" -exit "scripts/reports/$script"
 }
 
+# The scan step (about 20 minutes at the top) runs beside the others when there are others; its
+# lines join the summary after theirs.
+scan_job=""
+if [ ${#steps[@]} -gt 1 ] && [[ " ${steps[*]} " == *" scan "* ]]; then
+  rest=()
+  for step in "${steps[@]}"; do
+    [ "$step" = scan ] || rest+=("$step")
+  done
+  steps=("${rest[@]}")
+  mkdir -p "$OUT/scan_step"
+  REPORTS_OUT="$OUT/scan_step" "$0" "$level" scan > "$OUT/scan_step/run.log" 2>&1 &
+  scan_job=$!
+fi
+
 for step in "${steps[@]}"; do
   case $step in
     scan)
@@ -97,6 +111,16 @@ for step in "${steps[@]}"; do
       ;;
   esac
 done
+
+if [ -n "$scan_job" ]; then
+  wait "$scan_job"
+  scan_status=$?
+  cat "$OUT/scan_step/run.log"
+  cat "$OUT/scan_step/$level/summary.txt" >> "$summary"
+  if [ $scan_status -ne 0 ]; then
+    failures=$((failures + 1))
+  fi
+fi
 
 if [ $failures -ne 0 ]; then
   echo "FAIL reports $level: $failures of the sessions failed, see $OUT"
