@@ -37,5 +37,12 @@ would show as a longer record or a dropped frame if the slot engine came to wait
 1.6d): bench 15 of 15 passed, ``bench_record_cycles=2056``, ``bench_dropped_frames=0``, the same
 figures as rel-1 and rel-5.
 
-Not yet run on this change at the time of this record: the layout (a new top run from synthesis is
-needed), coverage and mutants (CI runs them).
+The bench checks the angle through the records, bit for bit against the model: with the high partial
+product taken from ``phase[8:1]`` instead of ``phase[7:0]`` (a scratch copy, not committed), the same
+command failed 4 of 15 bench runs (workload, phases, lanes, long: "record 2 slot 0 channel 0:
+002d0018, expected 00330005" in workload).
+
+``bash .ci/run`` on a clean clone of d5bc914 with an empty HOME: CI PASS in 1,539 s; the top's
+coverage (6 of 6) and mutants (3 of 3) pass with the change.
+
+The layout needs a new top run from synthesis: rel-6.
