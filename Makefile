@@ -88,4 +88,4 @@ signoff: rx_channel-abstract alwar_rx-closed
 help:
 	@echo "targets: rx_channel-{synth,floorplan,gp,place,cts,route,final,abstract,timing,image}"
 	@echo "         check-floorplan check-floorplan-bad ci signoff"
-	@echo "options: NUM_CORES=$(NUM_CORES) VARIANT=$(VARIANT)"
+	@echo "options: NUM_CORES=$(NUM_CORES) RX_NUM_CORES=$(RX_NUM_CORES) (the partition's thread count) VARIANT=$(VARIANT)"

@@ -4,8 +4,11 @@ RX_WORK := $(CURDIR)/build/rx_channel
 RX_RESULTS := $(RX_WORK)/results/$(PLATFORM)/rx_channel/$(VARIANT)
 RX_LOGS := $(RX_WORK)/logs/$(PLATFORM)/rx_channel/$(VARIANT)
 RX_CONFIG := $(CURDIR)/flow/rx_channel/config.mk
-RX_ORFS = $(ORFS) DESIGN_CONFIG=$(RX_CONFIG) WORK_HOME=$(RX_WORK)
-RX_OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+# The partition may run at a thread count of its own, since a layout repeats exactly only at the
+# thread count it was made with (the signed-off partition: 12).
+RX_NUM_CORES ?= $(NUM_CORES)
+RX_ORFS = $(ORFS) NUM_CORES=$(RX_NUM_CORES) DESIGN_CONFIG=$(RX_CONFIG) WORK_HOME=$(RX_WORK)
+RX_OPENROAD = openroad -exit -no_init -threads $(RX_NUM_CORES)
 RX_LIB_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)/lib
 RX_SESSION = FLOW_HOME=$(FLOW_HOME) RESULTS=$(RX_RESULTS) SDC=$(CURDIR)/constraints/rx_channel_func.sdc \
   SLOW_LIBS="$(RX_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(RX_MEMORY_VIEWS))" \
