@@ -756,3 +756,29 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - -
      - -
      - alwar_rx/round3.rst
+   * - rel-6
+     - alwar_rx
+     - d5bc914 (in rel-5's build folder: the partition kept; the top from synthesis)
+     - first closing sign-off run (top_close1), stopped in the first round: route stage 2 h 33 min
+       (detailed route clean after 12 iterations, 3,390,375 um; antenna hook two rounds, 49 diodes);
+       routing check: 0 violations, 'tool:' row only
+     - -2.357 (sign-off timing before the rounds; rel-5 -3.794); flow database -2.00
+     - -173.5 (rel-5 -325.7)
+     - -0.361 (shift, slow, before the rounds)
+     - 0
+     - 0 (router and sign-off's routing check)
+     - -
+     - alwar_rx/release6.rst
+   * - rel-7
+     - alwar_rx, rx_channel
+     - 2516594, clean clone, NUM_CORES=11, RX_NUM_CORES=12
+     - partition complete (65 min; databases and views identical to rel-3's, GDS time stamps aside);
+       top: synthesis, placement and tree identical to rel-6's, global route not (121 antenna
+       violations against 120); stopped in detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README (status)

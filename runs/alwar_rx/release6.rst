@@ -1,0 +1,77 @@
+rel-6: the top from synthesis with the two-cycle angle (d5bc914), stopped in the first closing round
+====================================================================================================
+
+Run
+---
+
+``make signoff NUM_CORES=11`` on d5bc914 in rel-5's build folder, from 20:04. The partition's stages
+were kept by scripts/stage.py (their inputs unchanged since rel-3, built at 12 threads); the top ran
+from synthesis, since rtl/gather.sv changed. The run was stopped in the first closing round so that
+the work could be committed; the rounds, the full sign-off runs, the reports and the views of rel-6
+have no result. It is not a clean-clone run (see rel-7 in runs/README.rst for that).
+
+Stage times (11 threads)
+------------------------
+
+=========================  ==========  ===============================================================
+Stage                      Time        Notes
+=========================  ==========  ===============================================================
+synthesis to tree          about 10 m  placement repair meets setup with ideal clocks; after the tree
+                                       the worst core_clk endpoints are the gather's raw-entry clock
+                                       gates (-0.59 ns) and bank 2's ``A_DIN[63]`` (-0.30 ns)
+route                      2 h 33 m    global route and repair 20 m 46 s (worst -0.48 ns after the
+                                       repair, bank write data); detailed route clean after 12
+                                       iterations in 1 h 37 m, of which the 5th took 48 m 30 s on one
+                                       tile with one violation; 3,390,375 um, 322,219 vias; antenna
+                                       hook: 26 nets and 46 diodes, then 2 nets and 3 diodes, each
+                                       routed clean again (27 m and about 15 m)
+final                      about 12 m  flow database: core_clk setup -2.00 ns (bank 2 ``A_DIN[54]``)
+first closing sign-off     8 m 34 s    see below
+=========================  ==========  ===============================================================
+
+The route took 2 h 33 m against rel-5's 56 m (8 detailed route iterations in 33 m). The difference is
+the 5th iteration's single slow tile and the two antenna rounds' reroutes; the placement is new
+(new synthesis), so no two runs share their hard tiles.
+
+First closing sign-off run (top_close1, before any round)
+---------------------------------------------------------
+
+``signoff run signoff/alwar_rx.toml --only timing,placement,macros,grid,routing,antenna,structure,crossings
+-j 4`` (signoff 1.6d), on the final stage's layout:
+
+=================================  ==============================  ==============================
+Figure                             rel-5 (44f95ee)                 rel-6 (d5bc914)
+=================================  ==============================  ==============================
+setup, func, slow                  -3.794 ns, 479 endpoints,       -2.357 ns, 245 endpoints,
+                                   TNS -325.7 ns                   TNS -173.5 ns
+hold, shift, slow                  -0.400 ns                       -0.361 ns (2 endpoints, scan_in
+                                                                   to the SPI pin synchronizer)
+routing check                      4 same-net spacing violations   0 violations; only the
+                                   on the clock trunk, and the     'tool:' top_layer row (the 103
+                                   'tool:' top_layer row           bond pads)
+wire length                        3,692,830 um                    3,390,576 um
+electrical                         19 slew and 12 capacitance pins slew and capacitance pins over
+                                                                   at every corner (worst
+                                                                   ``place18155/X`` 703 fF in
+                                                                   shift at slow, a partition
+                                                                   input diode at 4.045 ns slew)
+clock pin slew                     218 ps                          156.2 ps at typical (2 pins)
+=================================  ==============================  ==============================
+
+Of the 245 failing endpoints, 152 are the four banks' write data pins (bank 1: 43, bank 3: 40, bank 0:
+36, bank 2: 33), 19 the map table, 13 the pop logic. The gather's angle register has +2.787 ns. Its new
+first step (``product_low_q``) misses by up to -1.366 ns here, and the path shows why: of its 7.77 ns
+from the clock pin, three unbuffered nets take 3.1 ns (a ``buf_2`` driving 324 fF, 0.87 ns; an XNOR
+driving 118 fF, 1.26 ns; a NAND driving 129 fF, 0.97 ns). The logic itself is six XOR stages and a
+short carry; the first closing round buffers and sizes such nets (a scratch STA on the same layout and
+parasitics, ``report_checks -to u_gather.product_low_q[15]``).
+
+So before the rounds the trunk's spacing fault is gone at the route stage (6c2bd96) and the setup miss
+is down by a third against rel-5 at the same point, bank write data leading.
+
+What was not reached
+--------------------
+
+The three closing rounds, the full sign-off runs of both levels, the project's reports and the
+hand-off views. The build folder keeps every finished stage; ``make signoff NUM_CORES=11`` in it goes
+on from the first round.

@@ -17,6 +17,22 @@ map and the two error-term memories in the middle band. runs/alwar_rx/route.png 
 
 ## Status
 
+**Two runs of the current flow were under way and are stopped unfinished** (figures as of their stop):
+
+- rel-6 (runs/alwar_rx/release6.rst): `make signoff NUM_CORES=11` on d5bc914 in rel-5's build
+  folder, the partition kept, the top from synthesis. The route stage took 2 h 33 min (12 detailed
+  route iterations, one slow tile; two antenna rounds) and is clean; sign-off's routing check has no
+  rule violation left (the trunk's four of rel-5 are gone), only the 'tool:' row. Before any closing
+  round the top's setup is -2.357 ns on 245 endpoints (rel-5 at the same point: -3.794 ns on 479),
+  bank write data leading; the gather's angle register has +2.787 ns. The closing rounds, the full
+  sign-off runs, the reports and the views have no result.
+- rel-7: `make signoff NUM_CORES=11 RX_NUM_CORES=12` in a clean clone of 2516594 (the same design and
+  flow as rel-6), from 21:05. The partition took 65 min and came out the same as the signed-off one
+  (routed and final databases and the Liberty and LEF views identical to rel-3's; the GDS differs in
+  its time stamps only). The top repeated rel-6's synthesis, placement and tree exactly but not its
+  global route: the antenna repair after it found 121 violations against 120, so from there on rel-7 is
+  a layout of its own. It was in detailed routing at the stop; its finished stages are kept.
+
 **The latest full run is rel-5, on commit 44f95ee** (runs/alwar_rx/release5.rst). `make signoff
 NUM_CORES=11` built the top's route stage, final stage and both closing rounds and ran the full
 sign-off runs of both levels (15:31 to 18:26); the project's reports and the hand-off views that
@@ -82,15 +98,18 @@ CI: `bash .ci/run` on a clean clone of d5bc914 with an empty HOME: CI PASS in 1,
 Open work:
 
 - Top setup, the last 27 endpoints of rel-5 (-0.268 ns): the angle path is changed in the RTL and the
-  bank paths get a third closing round (d5bc914); a top run from synthesis on d5bc914 has not
-  finished yet.
+  bank paths get a third closing round (d5bc914); rel-6 and rel-7 carry both and were stopped before
+  their closing rounds.
 - Bank write data: the bank update logic still lies up to about 1 mm from its memory's pins after
   placement (bank 3's `A_DIN[2]` net at 230 fF on the routed flow database of the scratch trial
   place-7c, whose placement rel-5 repeats); four fences along the pin
   row have cost more at placement than they gained (runs/alwar_rx/bank_fence6.rst), and the
   specification's reach of about 100 um per bank path is not met.
-- A full run from a clean clone of the current flow (6c2bd96). The route stage takes about an hour at
-  11 threads and the closing rounds and sign-off runs about two hours more.
+- A full run from a clean clone of the current flow: rel-7 is one, stopped in the top's detailed
+  route. From the stage times of rel-3, rel-5 and rel-6 the whole run takes about six and a half hours
+  at 11 threads (partition 65 min, top route one to two and a half hours, three closing rounds about
+  two hours, sign-off runs about one hour, reports and views about half an hour), so it is run in
+  parts: scripts/stage.py keeps each finished stage by the content of its inputs.
 - The hand-off views on rel-5's layout were not built (the stop of the run came first).
 - core_clk skew budget, the top's own part (signoff/pending): 0.314 ns late against 0.25 ns at slow
   in rel-5; the whole skew (0.698 ns) and insertion (4.755 ns) are met.
