@@ -92,8 +92,8 @@ After rel-5, main carries these changes, which no full run has finished with yet
   the failing endpoints from 27 to 19 and bank 1's write data from -0.238 to -0.190 ns, but made the
   angle path 0.08 ns worse), and runs the two full sign-off runs side by side.
 
-CI: `bash .ci/run` on a clean clone of d5bc914 with an empty HOME: CI PASS in 1,539 s
-(SIGNOFF_CORES=4), on the machine of rel-5.
+CI: `bash .ci/run` on a clean clone of 05217cd with an empty HOME: CI PASS in 1,825 s
+(SIGNOFF_CORES=4, beside rel-6 and rel-7), on the machine of rel-5; on d5bc914 1,539 s.
 
 Open work:
 
