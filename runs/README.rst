@@ -759,12 +759,14 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
    * - rel-6
      - alwar_rx
      - d5bc914 (in rel-5's build folder: the partition kept; the top from synthesis)
-     - first closing sign-off run (top_close1), stopped in the first round: route stage 2 h 33 min
+     - the first closing round and its timing run (top_close2), stopped in the second round: route
+       stage 2 h 33 min
        (detailed route clean after 12 iterations, 3,390,375 um; antenna hook two rounds, 49 diodes);
        routing check: 0 violations, 'tool:' row only
-     - -2.357 (sign-off timing before the rounds; rel-5 -3.794); flow database -2.00
-     - -173.5 (rel-5 -325.7)
-     - -0.361 (shift, slow, before the rounds)
+     - -0.332 after round 1 (sign-off timing; rel-5 -2.646); -2.357 before the rounds (rel-5
+       -3.794); flow database -2.00
+     - -5.65 after round 1 (rel-5 -46.9); -173.5 before
+     - met after round 1 (-0.361 in shift before)
      - 0
      - 0 (router and sign-off's routing check)
      - -

@@ -1,14 +1,14 @@
-rel-6: the top from synthesis with the two-cycle angle (d5bc914), stopped in the first closing round
-====================================================================================================
+rel-6: the top from synthesis with the two-cycle angle (d5bc914), stopped in the second closing round
+=====================================================================================================
 
 Run
 ---
 
 ``make signoff NUM_CORES=11`` on d5bc914 in rel-5's build folder, from 20:04. The partition's stages
 were kept by scripts/stage.py (their inputs unchanged since rel-3, built at 12 threads); the top ran
-from synthesis, since rtl/gather.sv changed. The run was stopped in the first closing round so that
-the work could be committed; the rounds, the full sign-off runs, the reports and the views of rel-6
-have no result. It is not a clean-clone run (see rel-7 in runs/README.rst for that).
+from synthesis, since rtl/gather.sv changed. The run was stopped in the second closing round so that
+the work could be committed; rounds 2 and 3, the full sign-off runs, the reports and the views of
+rel-6 have no result. It is not a clean-clone run (see rel-7 in runs/README.rst for that).
 
 Stage times (11 threads)
 ------------------------
@@ -69,9 +69,35 @@ parasitics, ``report_checks -to u_gather.product_low_q[15]``).
 So before the rounds the trunk's spacing fault is gone at the route stage (6c2bd96) and the setup miss
 is down by a third against rel-5 at the same point, bank write data leading.
 
+After the first closing round (top_close2, sign-off's timing check)
+-------------------------------------------------------------------
+
+``signoff run signoff/alwar_rx.toml --only timing -j 4`` on the first round's layout (eco1: 23:32 to
+00:25, including its report, GDS and fill):
+
+=================================  ==============================  ==============================
+Figure                             rel-5 after round 1             rel-6 after round 1
+=================================  ==============================  ==============================
+setup, func, slow                  -2.646 ns, 79 endpoints,        -0.332 ns, 45 endpoints,
+                                   TNS -46.9 ns                    TNS -5.65 ns
+hold, both modes, every corner     (shift hold met)                met (the slack check's only
+                                                                   failing item is setup)
+clocks                             pass                            pass
+electrical                         10 slew pins (partition input   slew on two partition input
+                                   diodes), 3 capacitance pins     diodes (partition_diode141 and
+                                                                   284, 3.925 ns in shift at
+                                                                   slow against 2.507 ns)
+=================================  ==============================  ==============================
+
+The 45 failing endpoints: 37 bank write data pins (bank 3: 16, bank 2: 10, bank 0: 9, bank 1: 2;
+worst bank 0 ``A_DIN[63]`` -0.332 ns from ``read_data[33]``), the correction's second multiplier (3)
+and its ``first_y`` / ``second_y`` registers, the gather's ``product_low_q[15]`` (-0.155 ns, from
+``tone_q[0]``), one raw-entry register and one map table endpoint. In rel-5 the second round took
+setup from -2.646 to -0.268 ns and cleared the diode slew pins.
+
 What was not reached
 --------------------
 
-The three closing rounds, the full sign-off runs of both levels, the project's reports and the
+Rounds 2 and 3, the full sign-off runs of both levels, the project's reports and the
 hand-off views. The build folder keeps every finished stage; ``make signoff NUM_CORES=11`` in it goes
-on from the first round.
+on from the second round.

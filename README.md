@@ -24,8 +24,11 @@ map and the two error-term memories in the middle band. runs/alwar_rx/route.png 
   route iterations, one slow tile; two antenna rounds) and is clean; sign-off's routing check has no
   rule violation left (the trunk's four of rel-5 are gone), only the 'tool:' row. Before any closing
   round the top's setup is -2.357 ns on 245 endpoints (rel-5 at the same point: -3.794 ns on 479),
-  bank write data leading; the gather's angle register has +2.787 ns. The closing rounds, the full
-  sign-off runs, the reports and the views have no result.
+  bank write data leading; the gather's angle register has +2.787 ns. **After the first closing
+  round: -0.332 ns on 45 endpoints, TNS -5.65 ns** (rel-5 after its first: -2.646 ns on 79), hold and
+  clocks met, 37 of the 45 bank write data pins, two partition input diodes over the slew limit. The
+  run was stopped in the second round; rounds 2 and 3, the full sign-off runs, the reports and the
+  views have no result.
 - rel-7: `make signoff NUM_CORES=11 RX_NUM_CORES=12` in a clean clone of 2516594 (the same design and
   flow as rel-6), from 21:05. The partition took 65 min and came out the same as the signed-off one
   (routed and final databases and the Liberty and LEF views identical to rel-3's; the GDS differs in
