@@ -64,17 +64,20 @@ ci: ci-models ci-xcheck formal formal-bank-add ci-function-rx_channel ci-functio
 
 # The whole flow at both levels, the full sign-off runs, the project's own reports and the
 # hand-off views. Takes hours. Every part runs to its end, so that one miss does not hide the
-# others. The two sign-off runs go side by side: the top's layout check alone takes about an hour
-# (rel-5), and the partition's whole run about half of one.
+# others. The partition's sign-off runs beside the top's flow and closing rounds, on cores that the
+# top's flow leaves (SIGNOFF_RX_JOBS). The top's sign-off starts only after it, since its layout
+# and LVS checks read the partition's sign-off report (side by side, rel-6's top run found no such
+# report and stopped those two checks with an error).
 SIGNOFF_RX_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= $(shell n=$$(( $(NUM_CORES) - $(SIGNOFF_RX_JOBS) )); [ $$n -ge 1 ] && echo $$n || echo 1)
-signoff: rx_channel-abstract alwar_rx-closed
-	status=0; \
+signoff: rx_channel-abstract
+	status=0; flow=0; mkdir -p $(SO_OUT); \
 	$(SIGNOFF) run signoff/rx_channel.toml -j $(SIGNOFF_RX_JOBS) --out $(SO_OUT)/rx_channel \
 	  > $(SO_OUT)/rx_channel.log 2>&1 & rx=$$!; \
-	$(SIGNOFF) run signoff/alwar_rx.toml -j $(SIGNOFF_TOP_JOBS) --out $(SO_OUT)/alwar_rx || status=1; \
+	$(MAKE) --no-print-directory alwar_rx-closed || flow=1; \
 	wait $$rx || status=1; \
 	cat $(SO_OUT)/rx_channel.log; \
+	[ $$flow -eq 0 ] || exit 1; \
+	$(SIGNOFF) run signoff/alwar_rx.toml -j $(NUM_CORES) --out $(SO_OUT)/alwar_rx || status=1; \
 	$(MAKE) --no-print-directory reports REPORT_SIGNOFF=$(SO_OUT) \
 	  REPORT_RX_SPEF_SLOW=$(SO_OUT)/rx_channel/parasitics/slow_1p08V_125C.spef \
 	  REPORT_RX_SPEF_FAST=$(SO_OUT)/rx_channel/parasitics/fast_1p32V_m40C.spef \

@@ -95,6 +95,7 @@ def stage_inputs(level, stage):
             fail(f"no design file {design}")
         files = [design, config] + [Path(name) for name in json.loads(design.read_text())["files"]]
         files += sorted(Path("constraints").glob(f"{level}_*.sdc"))
+        files += hooks.get("SYNTH_SCRIPT", [])
         return files
     # A sign-off run reads the layout, which the previous stage's key stands for, and its own
     # configuration. That configuration stays out, so that an edit to the limits does not time

@@ -40,6 +40,10 @@ export SYNTH_BLACKBOXES = rx_channel
 export LIB_FILES = $(TYP_LIB_FILES) $(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export ABC_AREA = 1
+# ABC maps a module as one network and relaxes every path that is shorter than the network's
+# longest. These modules are mapped each on its own and flattened after, reason in synth.tcl.
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/alwar_rx/synth.tcl
+export SYNTH_TIMED_MODULES = bank_update multiplier cordic
 export REMOVE_ABC_BUFFERS = 1
 
 # Without this, a buffer is put between each output pad and its port. The netlist keeps those

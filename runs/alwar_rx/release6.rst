@@ -19,8 +19,9 @@ Stage                      Time        Notes
 synthesis to tree          about 10 m  placement repair meets setup with ideal clocks; after the tree
                                        the worst core_clk endpoints are the gather's raw-entry clock
                                        gates (-0.59 ns) and bank 2's ``A_DIN[63]`` (-0.30 ns)
-route                      2 h 33 m    global route and repair 20 m 46 s (worst -0.48 ns after the
-                                       repair, bank write data); detailed route clean after 12
+route                      2 h 33 m    global route and repair 20 m 46 s (no setup miss found; hold
+                                       repair from -0.685 ns on 565 endpoints, bank write data, to
+                                       -0.079 ns, short of its 0.1 ns margin); detailed route clean after 12
                                        iterations in 1 h 37 m, of which the 5th took 48 m 30 s on one
                                        tile with one violation; 3,390,375 um, 322,219 vias; antenna
                                        hook: 26 nets and 46 diodes, then 2 nets and 3 diodes, each
