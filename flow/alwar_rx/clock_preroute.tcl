@@ -10,8 +10,12 @@
 # them within their own guides.
 #
 # The global-route parasitics cover only nets with a global route, so the clock nets would be
-# timed without wire. Their wires are extracted here once, and every later
-# 'estimate_parasitics -global_routing' of the stage reads them back.
+# timed without wire. The stage is therefore timed with placement parasitics for every net, clock
+# and signal, as the tree stage is. From 43adfcb the clock wires were extracted and read back with
+# read_spef after each global-route estimate; read_spef drops the parasitics of every net that its
+# file does not hold, so the stage's repair timed all signal nets without wire: on exp13's tree
+# database a bank write path went from +1.253 to +4.203 ns of setup slack and its hold from
+# +0.294 to -0.522 ns once the clock file was read (runs/alwar_rx/grt_parasitics.rst).
 
 set block [ord::get_db_block]
 
@@ -41,7 +45,10 @@ foreach net [$block getNets] {
 utl::info FLW 612 "Clock pre-route: [llength $::alwar_clock_nets] clock nets, [llength $held] signal nets held back."
 
 pin_access
-global_route -congestion_iterations 30 -verbose
+# Without a file name the global router writes its congestion report to a file of garbled name in
+# the working folder (seen in rel-6, rel-7 and exp13).
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_1_clock_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_1_clock_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 foreach net $held {
@@ -56,49 +63,6 @@ foreach net $::alwar_clock_nets {
 utl::info FLW 613 "Clock pre-route: $violations violations, $unrouted clock nets without wire."
 if {$unrouted > 0} {
   utl::error FLW 614 "Clock pre-route left $unrouted clock nets without wire."
-}
-
-# Parasitics of the clock wires for the stage's timing repair
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-# write_spef -nets stops with a segmentation fault on a list of this length, so the whole block is
-# written and the clock nets' sections are kept.
-set ::alwar_clock_spef $::env(RESULTS_DIR)/5_1_clock_route.spef
-write_spef $::alwar_clock_spef.all
-set clock_names {}
-# Names are compared without their escapes, which the database and the SPEF write differently.
-foreach net $::alwar_clock_nets {
-  dict set clock_names [string map {\\ {}} [$net getName]] 1
-}
-set ids {}
-set kept 0
-set skipped 0
-set copy 1
-set input [open $::alwar_clock_spef.all]
-set output [open $::alwar_clock_spef w]
-while {[gets $input line] >= 0} {
-  if {[regexp {^\*D_NET\s+(\S+)} $line -> id]} {
-    set name [expr {[dict exists $ids $id] ? [dict get $ids $id] : $id}]
-    set copy [dict exists $clock_names $name]
-    if {$copy} { incr kept } else { incr skipped }
-  } elseif {[regexp {^(\*[0-9]+)\s+(\S+)$} $line -> id name]} {
-    dict set ids $id [string map {\\ {}} $name]
-  }
-  if {$copy} {
-    puts $output $line
-  }
-  if {[string match {\*END*} $line]} {
-    set copy 1
-  }
-}
-close $input
-close $output
-file delete $::alwar_clock_spef.all
-utl::info FLW 615 "Clock wires extracted: $kept clock nets kept, $skipped other nets left out."
-if {$kept == 0} {
-  utl::error FLW 616 "Clock extraction holds none of the clock nets."
-} elseif {$kept != [llength $::alwar_clock_nets]} {
-  utl::warn FLW 617 "Clock extraction holds $kept of [llength $::alwar_clock_nets] clock nets; the others are timed without wire at global route."
 }
 
 # Signal nets keep no wire through the stage. In the rel-3 route stage 39,880 signal nets came out
@@ -131,13 +95,13 @@ proc ::alwar_clear_signal_wires {} {
 if {[info commands ::alwar_estimate_parasitics] eq ""} {
   rename ::estimate_parasitics ::alwar_estimate_parasitics
   proc ::estimate_parasitics {args} {
-    if {"-global_routing" in $args} {
+    set index [lsearch -exact $args -global_routing]
+    if {$index >= 0} {
       ::alwar_clear_signal_wires
+      set args [lreplace $args $index $index -placement]
+      utl::info FLW 615 "Global-route stage timed with placement parasitics (clock_preroute.tcl)."
     }
     ::alwar_estimate_parasitics {*}$args
-    if {"-global_routing" in $args} {
-      read_spef $::alwar_clock_spef
-    }
   }
 }
 

@@ -94,6 +94,8 @@ export TNS_END_PERCENT = 100
 # At a hold margin of 0.05 ns the memory write data still missed hold by 0.07 ns after extraction.
 # Without slew and capacitance margins 77 pins were over their limits, with them 60.
 export HOLD_SLACK_MARGIN = 0.1
+# Setup slack that hold repair leaves at the tree and at global route (hold_repair.tcl)
+export ALWAR_RX_HOLD_SETUP_MARGIN = 1.0
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 

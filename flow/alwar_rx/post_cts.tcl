@@ -178,6 +178,7 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 # judged one corner at a time instead (report_clock.tcl) and left out of the flow's repair.
 set_false_path -to [get_ports {res_data* res_valid}]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] hold_repair.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -125,3 +125,6 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter
 
 # Clock pre-route (clock_preroute.tcl): the clock network is routed before the signal nets.
 source $::env(PROJECT_DIR)/flow/alwar_rx/clock_preroute.tcl
+
+# The global route's repair keeps setup slack in hand while it repairs hold (hold_repair.tcl).
+source $::env(PROJECT_DIR)/flow/alwar_rx/hold_repair.tcl
