@@ -757,18 +757,19 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - -
      - alwar_rx/round3.rst
    * - rel-6
-     - alwar_rx
+     - alwar_rx, rx_channel
      - d5bc914 (in rel-5's build folder: the partition kept; the top from synthesis)
-     - the first closing round and its timing run (top_close2), stopped in the second round: route
-       stage 2 h 33 min
-       (detailed route clean after 12 iterations, 3,390,375 um; antenna hook two rounds, 49 diodes);
-       routing check: 0 violations, 'tool:' row only
-     - -0.332 after round 1 (sign-off timing; rel-5 -2.646); -2.357 before the rounds (rel-5
-       -3.794); flow database -2.00
-     - -5.65 after round 1 (rel-5 -46.9); -173.5 before
-     - met after round 1 (-0.361 in shift before)
+     - sign-off: route stage 2 h 33 min (detailed route clean after 12 iterations, 3,390,375 um;
+       antenna hook two rounds, 49 diodes), three closing rounds, full sign-off of both levels side
+       by side: partition SIGNOFF PASS; top 23 checks pass, setup open, routing 'tool:' row;
+       drc, lvs, power, ir and levels stopped for want of the partition's report (the side-by-side
+       order, fixed in 46d7b60)
+     - -0.153 (full sign-off, 5 endpoints); -0.190 after round 2; -0.332 after round 1; -2.357
+       before the rounds; flow database -2.00
+     - -0.39 (-0.95 after round 2, -5.65 after round 1, -173.5 before)
+     - met (-0.361 in shift before the rounds)
      - 0
-     - 0 (router and sign-off's routing check)
+     - 0 (router and sign-off's routing check); drc no result
      - -
      - alwar_rx/release6.rst
    * - rel-7
@@ -776,7 +777,7 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 2516594, clean clone, NUM_CORES=11, RX_NUM_CORES=12
      - partition complete (65 min; databases and views identical to rel-3's, GDS time stamps aside);
        top: synthesis, placement and tree identical to rel-6's, global route not (121 antenna
-       violations against 120); stopped in detailed route
+       violations against 120); stopped in detailed route; the same clone became rel-8
      - -
      - -
      - -
@@ -784,3 +785,30 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - -
      - -
      - README (status)
+   * - synth-kept
+     - alwar_rx
+     - 46d7b60 (scratch syntheses of d5bc914's RTL)
+     - synthesis only: the top flat (rel-6), with -noabc, and with module kinds kept through
+       technology mapping; timed before wires (flow/alwar_rx/synth_paths.tcl): the bank add's
+       arrival 4.804 ns flat, 3.134 ns with bank, multiplier and CORDIC kept; every class 1.0 to
+       1.7 ns shorter
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2.857e6 to 2.810e6 with the memories (40,591 to 35,272 cells)
+     - alwar_rx/synth_timed.rst
+   * - exp13 (try1 to try3)
+     - alwar_rx
+     - 46d7b60, then b288508's flow changes one at a time (4 threads, own build folder)
+     - synthesis to global route: try1 as 46d7b60; try2 hold repair keeps 1.0 ns of setup; try3 the
+       global route timed with placement parasitics (read_spef of the clock wires had dropped every
+       signal net's parasitics)
+     - after the tree +0.053 (rel-6 -0.586); at global route -1.715, -1.593, +0.029 (rel-6 -1.550)
+     - 0 at try3's global route (rel-6 -47.0)
+     - +0.100 (try3, global route)
+     - -
+     - -
+     - 691,958 after placement (rel-6 681,115)
+     - alwar_rx/grt_parasitics.rst

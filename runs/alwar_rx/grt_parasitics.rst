@@ -1,5 +1,5 @@
 The global-route stage's timing, and hold repair that keeps setup slack (flow changes after rel-6)
-================================================================================================
+==================================================================================================
 
 Runs
 ----
@@ -46,15 +46,15 @@ the parasitics of the whole design: every net that it does not hold, every signa
 without wire, and the fast corner's hold checks come out with slow-corner clock delays. A probe on
 try2's tree database (placement parasitics, then ``read_spef`` of that clock file):
 
-=================================  ===================  =====================
-bank 1 ``A_DIN[18]``               before ``read_spef``  after ``read_spef``
-=================================  ===================  =====================
-setup slack (slow)                 +1.253 ns            +4.203 ns
-read data register's output net    0.338 pF             0.016 pF
-hold slack (fast)                  +0.294 ns            -0.522 ns
-launch clock latency in the hold   2.100 ns             3.627 ns
+=================================  ======================  ======================
+bank 1 ``A_DIN[18]``               before ``read_spef``    after ``read_spef``
+=================================  ======================  ======================
+setup slack (slow)                 +1.253 ns               +4.203 ns
+read data register's output net    0.338 pF                0.016 pF
+hold slack (fast)                  +0.294 ns               -0.522 ns
+launch clock latency in the hold   2.100 ns                3.627 ns
 check
-=================================  ===================  =====================
+=================================  ======================  ======================
 
 So since 43adfcb the global route's repair saw setup met everywhere and large hold misses, and
 filled the bank paths, among others, with delay cells that the routed layout then paid for in setup

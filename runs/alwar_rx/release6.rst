@@ -1,5 +1,5 @@
-rel-6: the top from synthesis with the two-cycle angle (d5bc914), stopped in the second closing round
-=====================================================================================================
+rel-6: the top from synthesis with the two-cycle angle (d5bc914), to full sign-off
+==================================================================================
 
 Run
 ---
@@ -7,8 +7,8 @@ Run
 ``make signoff NUM_CORES=11`` on d5bc914 in rel-5's build folder, from 20:04. The partition's stages
 were kept by scripts/stage.py (their inputs unchanged since rel-3, built at 12 threads); the top ran
 from synthesis, since rtl/gather.sv changed. The run was stopped in the second closing round so that
-the work could be committed; rounds 2 and 3, the full sign-off runs, the reports and the views of
-rel-6 have no result. It is not a clean-clone run (see rel-7 in runs/README.rst for that).
+the work could be committed, and went on from there with the same command the next day (below). It is
+not a clean-clone run (see rel-7 in runs/README.rst for that).
 
 Stage times (11 threads)
 ------------------------
@@ -96,9 +96,39 @@ and its ``first_y`` / ``second_y`` registers, the gather's ``product_low_q[15]``
 ``tone_q[0]``), one raw-entry register and one map table endpoint. In rel-5 the second round took
 setup from -2.646 to -0.268 ns and cleared the diode slew pins.
 
-What was not reached
---------------------
+Rounds 2 and 3 and the full sign-off runs (continued 26 December, 00:59 to 03:15)
+-------------------------------------------------------------------------------
 
-Rounds 2 and 3, the full sign-off runs of both levels, the project's reports and the
-hand-off views. The build folder keeps every finished stage; ``make signoff NUM_CORES=11`` in it goes
-on from the second round.
+``make signoff NUM_CORES=11`` in the same build folder went on from the second round, the finished
+stages kept. Sign-off's timing check after each round (top_close3 and top_close4 time the same
+second-round layout, top_close5 the third round's, whose parasitics check passed so that it stands):
+
+=================================  ==============================  ==============================
+Figure                             after round 2                   after round 3
+=================================  ==============================  ==============================
+setup, func, slow                  -0.190 ns, 16 endpoints,        -0.153 ns, 5 endpoints,
+                                   TNS -0.95 ns                    TNS -0.39 ns
+hold, other corners, shift         met                             met
+=================================  ==============================  ==============================
+
+After round 3 the five failing endpoints are the correction's second multiplier (``second_x[1]`` to
+``u_multiplier_second.low_q[18]``, -0.153 ns; ``low_q[20]`` -0.084; ``low_q[16]`` -0.035), the
+gather's ``product_low_q[15]`` (-0.102 ns) and bank 2 ``A_DIN[54]`` (-0.014 ns). Rounds 2 and 3 took
+the bank write data from 37 failing pins to one.
+
+Full sign-off (signoff 1.6d), the two levels side by side as d5bc914 runs them:
+
+- ``rx_channel``: **SIGNOFF PASS** (29 checks), as rel-3.
+- ``alwar_rx``: **SIGNOFF FAIL**, 23 checks pass (electrical 19 of 19, every corner and both modes of
+  hold among the timing items, clocks, antenna, structure, crossings, grid, equiv, gatesim, rtl,
+  bench 15 of 15, coverage, mutants, macros, placement, size, goals). Open: slack (the setup figure
+  above) and the routing check's 'tool:' row (103 bond-pad nets on TopMetal2, as before). Failed:
+  drc, lvs, power, ir and levels stopped with "macro.report: there is no file
+  build/signoff_runs/rx_channel/report.json": the top's run reached them while the partition's run
+  beside it had not written its report yet. That ordering is a fault of d5bc914's sign-off recipe;
+  46d7b60 runs the partition's sign-off beside the top's flow and starts the top's only after it.
+  These five checks therefore have no result on rel-6. Record: the wire length, 3,409,600 um, is
+  outside the recorded 3,646,900 um +/- 72,900, and power was not measured.
+
+The project's reports on rel-6 ran after the sign-off runs (see runs/README.rst); the hand-off views
+followed.

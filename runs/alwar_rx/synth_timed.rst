@@ -1,5 +1,5 @@
 The top's arithmetic mapped module by module (synthesis change after rel-6)
-=========================================================================
+===========================================================================
 
 Reason
 ------
