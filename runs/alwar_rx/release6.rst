@@ -51,8 +51,8 @@ routing check                      4 same-net spacing violations   0 violations;
                                    on the clock trunk, and the     'tool:' top_layer row (the 103
                                    'tool:' top_layer row           bond pads)
 wire length                        3,692,830 um                    3,390,576 um
-electrical                         19 slew and 12 capacitance pins slew and capacitance pins over
-                                                                   at every corner (worst
+electrical                         19 slew and 12 capacitance      slew and capacitance pins over
+                                   pins                            at every corner (worst
                                                                    ``place18155/X`` 703 fF in
                                                                    shift at slow, a partition
                                                                    input diode at 4.045 ns slew)
