@@ -97,7 +97,7 @@ and its ``first_y`` / ``second_y`` registers, the gather's ``product_low_q[15]``
 setup from -2.646 to -0.268 ns and cleared the diode slew pins.
 
 Rounds 2 and 3 and the full sign-off runs (continued 26 December, 00:59 to 03:15)
--------------------------------------------------------------------------------
+---------------------------------------------------------------------------------
 
 ``make signoff NUM_CORES=11`` in the same build folder went on from the second round, the finished
 stages kept. Sign-off's timing check after each round (top_close3 and top_close4 time the same
