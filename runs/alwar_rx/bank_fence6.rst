@@ -13,9 +13,9 @@ The trial clone synthesized the RTL as it stood in the middle of the batch of RT
 interval control), so the rotation and interval figures of these runs mean nothing. The bank update
 logic was not part of that batch.
 
-==========  ===============================================================  =====================  ==============================
+==========  ===============================================================  ======================  ==============================
 Run         How                                                              Longest reach per bank  Bank paths at placement
-==========  ===============================================================  =====================  ==============================
+==========  ===============================================================  ======================  ==============================
 run5        none (fifth route)                                               928 / 1,501 / 763 /     all met (none among the
                                                                              1,695 um, 30 to 59      failing groups)
                                                                              nets over 100 um
@@ -26,7 +26,7 @@ place-6b    fence of 300 x 95 um in front of the pin row's middle, set       -  
             before global placement                                                                  (GPL-0305)
 place-6c    the same fence, set after global placement, each bank's cells    919 um and more         -3.17 / -6.41 / -0.43 /
             moved into it as a whole                                                                 -1.00 ns
-==========  ===============================================================  =====================  ==============================
+==========  ===============================================================  ======================  ==============================
 
 In place-6a each bit's logic sits at its pin, so the pin wires are short, but the add's carry runs
 along the pin row, 32 bits over about 390 um, and the path from read data to write data (35 to 45
@@ -44,7 +44,7 @@ and is listed as open.
 
 
 The fence along the pin row again, with the conditional-sum adder (place-7a, place-7b)
--------------------------------------------------------------------------------------
+--------------------------------------------------------------------------------------
 
 The banks have added with the conditional-sum adder of four-bit blocks since a778b4e, so the carry no
 longer runs bit by bit along the pin row, and the fence along the pin row was judged again at

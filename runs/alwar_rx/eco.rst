@@ -143,14 +143,14 @@ of hold slack). In the shift pass, loads over the slew limit that stand far from
 chain of their own. Three tries on copies of the first round's database, each judged by sign-off's
 timing checks:
 
-=================  ===============================================  ========  =========  ====  ==============
-Run                Change                                           Setup     Endpoints  TNS   Electrical
-=================  ===============================================  ========  =========  ====  ==============
-top-eco-1          first round (before)                             -0.848    68         -14.1 12 slew, 5 cap
-top-eco-2a         repeaters on every long arc                      -2.284    55         -18.5 10 slew, 2 cap
-top-eco-2b         antenna diodes beside a load move with it        -1.386    53         -17.3 10 slew, 3 cap
-top-eco-2c         nets of buf_8 and buf_16 drivers left alone      -0.714    42         -10.3 11 slew
-=================  ===============================================  ========  =========  ====  ==============
+=================  ===============================================  ========  =========  =====  ==============
+Run                Change                                           Setup     Endpoints  TNS    Electrical
+=================  ===============================================  ========  =========  =====  ==============
+top-eco-1          first round (before)                             -0.848    68         -14.1  12 slew, 5 cap
+top-eco-2a         repeaters on every long arc                      -2.284    55         -18.5  10 slew, 2 cap
+top-eco-2b         antenna diodes beside a load move with it        -1.386    53         -17.3  10 slew, 3 cap
+top-eco-2c         nets of buf_8 and buf_16 drivers left alone      -0.714    42         -10.3  11 slew
+=================  ===============================================  ========  =========  =====  ==============
 
 In top-eco-2a the chains left the antenna diodes near the far load on the driver's net, so the
 driver kept its whole wire plus the chain (place15637, buf_16, 794 fF). In top-eco-2b a 300 um net

@@ -134,17 +134,17 @@ propagated. Until the tree is built the flow now gives out_clk the divider's clo
 its pad into 10 pF as source latency (5.1 ns, from the placed database), and drops it once the
 tree exists. The result pins then meet with 3.3 ns to spare.
 
-=============================  ===========  ============  =======================
-Figure                         top-place-2  top-place-3   top-place-3, repaired
-=============================  ===========  ============  =======================
-Lane data into partitions (ns) -3.969       +0.497        met
-Result pins (ns)               -0.348       +3.305        met
-Worst register path (ns)       -0.044       -2.102        -0.170
-Worst slack (ns)               -3.969       -2.102        -0.170
-TNS (ns)                       -220.0       -14.54        -0.196
-Hold before the tree (ns)      0.000        -0.764        -0.009
-Cell area (um2)                667,059      665,720       674,028
-=============================  ===========  ============  =======================
+==============================  ===========  ============  =======================
+Figure                          top-place-2  top-place-3   top-place-3, repaired
+==============================  ===========  ============  =======================
+Lane data into partitions (ns)  -3.969       +0.497        met
+Result pins (ns)                -0.348       +3.305        met
+Worst register path (ns)        -0.044       -2.102        -0.170
+Worst slack (ns)                -3.969       -2.102        -0.170
+TNS (ns)                        -220.0       -14.54        -0.196
+Hold before the tree (ns)       0.000        -0.764        -0.009
+Cell area (um2)                 667,059      665,720       674,028
+==============================  ===========  ============  =======================
 
 The worst register path is now the rotation's product sum (product to real_sum_q, 64 cells, most
 of them a ripple carry), at -2.10 ns placed and -0.17 ns after the post-placement repair. Its

@@ -77,14 +77,14 @@ Bank 3's write data (-1.218 ns) was traced on the flow's database with sign-off'
 top_close1 (a session of our own, not kept as a script). The write path and the read path of every
 bank memory are both short:
 
-============  ==========================  ==========================  =====================
+============  ===========================  ==========================  =======================
 Memory        read data to its flops (ns)  into the memory (ns)        memory clock, late (ns)
-============  ==========================  ==========================  =====================
-bank 0        +0.297                      -0.302 (A_DIN[63])          4.430
-bank 1        -0.554                      -0.842 (A_DIN[27])          4.419
-bank 2        -0.274                      -0.728 (A_DIN[62])          4.736
-bank 3        -0.417                      -1.106 (A_DIN[63])          4.469
-============  ==========================  ==========================  =====================
+============  ===========================  ==========================  =======================
+bank 0        +0.297                       -0.302 (A_DIN[63])          4.430
+bank 1        -0.554                       -0.842 (A_DIN[27])          4.419
+bank 2        -0.274                       -0.728 (A_DIN[62])          4.736
+bank 3        -0.417                       -1.106 (A_DIN[63])          4.469
+============  ===========================  ==========================  =======================
 
 On bank 3 the memory's clock arrives 0.57 ns before the read data flop's (early 3.991 ns against late
 4.913 ns, less 0.351 ns of common path pessimism), so the read path gains that skew and the write path
@@ -113,21 +113,21 @@ the first round with this step (``make alwar_rx-eco1-run NUM_CORES=3``) removed 
 (The run's log printed the arrivals a factor of 10^9 too large, since the property was converted twice;
 the counts do not depend on the unit, and the committed script prints nanoseconds.)
 
-=====================================  ======================  ======================
-Figure (slow unless stated)            release (rel-1)         trim round (top-full-7)
-=====================================  ======================  ======================
-core_clk insertion                     6.008 ns                5.418 ns
-core_clk skew, flat, flops only        1.913 ns                1.328 ns
-core_clk skew at fast                  1.064 ns                0.728 ns
-top registers after partitions' latest 1.527 ns                0.942 ns
-partition spread, branch mismatch      0.325 ns, 0.064 ns      0.325 ns, 0.063 ns
-setup                                  -1.218 ns, 38 endpoints -1.216 ns, 26 endpoints
-setup TNS                              -8.70 ns                -7.81 ns
-shift-mode hold                        -0.038 ns               -0.005 ns
-functional hold at fast                +0.032 ns               +0.041 ns
-electrical                             8 slew, 3 capacitance   8 slew, 2 capacitance
-sign-off verdict                       OPEN, 28 checks pass    OPEN, 28 checks pass
-=====================================  ======================  ======================
+======================================  =======================  =======================
+Figure (slow unless stated)             release (rel-1)          trim round (top-full-7)
+======================================  =======================  =======================
+core_clk insertion                      6.008 ns                 5.418 ns
+core_clk skew, flat, flops only         1.913 ns                 1.328 ns
+core_clk skew at fast                   1.064 ns                 0.728 ns
+top registers after partitions' latest  1.527 ns                 0.942 ns
+partition spread, branch mismatch       0.325 ns, 0.064 ns       0.325 ns, 0.063 ns
+setup                                   -1.218 ns, 38 endpoints  -1.216 ns, 26 endpoints
+setup TNS                               -8.70 ns                 -7.81 ns
+shift-mode hold                         -0.038 ns                -0.005 ns
+functional hold at fast                 +0.032 ns                +0.041 ns
+electrical                              8 slew, 3 capacitance    8 slew, 2 capacitance
+sign-off verdict                        OPEN, 28 checks pass     OPEN, 28 checks pass
+======================================  =======================  =======================
 
 top-full-7 is ``signoff run signoff/alwar_rx.toml -j 8`` on that database (2,140 s, lines in
 runs/alwar_rx/top_full7.txt), and the clock figures come from ``scripts/reports/run.sh alwar_rx clock``
@@ -148,18 +148,18 @@ net of the sixth route and of rel-1 does not follow from every second round. ``s
 signoff/alwar_rx.toml -j 10`` on it (top-full-8, lines in runs/alwar_rx/top_full8.txt) and the core
 clock report on its layout netlist and parasitics:
 
-=====================================  ======================  ======================
-Figure (slow unless stated)            first round (top-full-7) second round (top-full-8)
-=====================================  ======================  ======================
-setup                                  -1.216 ns, 26 endpoints -1.351 ns, 13 endpoints
-setup TNS                              -7.81 ns                -4.73 ns
-shift-mode hold                        -0.005 ns               met
-electrical                             8 slew, 2 capacitance   1 slew pin (bank 0 A_DIN[15] 0.608 ns
-                                                               against 0.595 ns)
-core_clk insertion, skew               5.418 ns, 1.328 ns      5.401 ns, 1.292 ns
-core_clk skew at fast                  0.728 ns                0.708 ns
-sign-off verdict                       OPEN, 28 checks pass    FAIL (shift-hold row no longer fails), 28 checks pass
-=====================================  ======================  ======================
+=====================================  ========================  =====================================================
+Figure (slow unless stated)            first round (top-full-7)  second round (top-full-8)
+=====================================  ========================  =====================================================
+setup                                  -1.216 ns, 26 endpoints   -1.351 ns, 13 endpoints
+setup TNS                              -7.81 ns                  -4.73 ns
+shift-mode hold                        -0.005 ns                 met
+electrical                             8 slew, 2 capacitance     1 slew pin (bank 0 A_DIN[15] 0.608 ns
+                                                                 against 0.595 ns)
+core_clk insertion, skew               5.418 ns, 1.328 ns        5.401 ns, 1.292 ns
+core_clk skew at fast                  0.728 ns                  0.708 ns
+sign-off verdict                       OPEN, 28 checks pass      FAIL (shift-hold row no longer fails), 28 checks pass
+=====================================  ========================  =====================================================
 
 The repeaters took bank 3's worst path from -1.216 to -1.351 ns while the number of failing endpoints
 halved, as on the sixth route: the bank path's wire is not what limits it (see Bank write data above).

@@ -58,21 +58,21 @@ buffered the 705 fF net behind ``_39955_`` and put clock buffers in front of fiv
 slew was over 150 ps at typical. Its own session read ``worst slack max -0.826`` and ``worst slack min
 0.051``. ``signoff run signoff/alwar_rx.toml -j 7 --record`` on a copy of that database (top-full-6):
 
-============  ===============================================================================
-Check         Result
-============  ===============================================================================
-slack         setup -1.218 ns at slow (38 endpoints, TNS -8.70 ns), bank 3 read_data[37] to A_DIN[63];
-              shift-mode hold -0.038 ns at slow (scan_in[6] to bank 0 stage2_addr[3]); functional
-              hold met at every corner
-electrical    8 slew pins at slow (worst _65674_/A1 3.234 ns against 2.507), 3 memory read data pins
-              over 64 fF (bank 2 A_DOUT[19] 66.7 fF)
-routing       the bond pads counted as TopMetal2 routing ('tool:' row); 0 um of signal wire on TopMetal2
-grid, lvs     pass (the supply pins of the kept cells are tied by the round's global_connect)
-ir, power     pass: VDD 1.480%, VSS 1.456% against the top's 2.5% (1.599% and 1.578% with the
-              partition); 281.7 mW with the four partitions
-drc           pass (main rules; the kit's extra rules are not run above 10,000 cells)
-levels, goals pass (die area 11,924,640 um2 at its bound)
-============  ===============================================================================
+=============  ==========================================================================================
+Check          Result
+=============  ==========================================================================================
+slack          setup -1.218 ns at slow (38 endpoints, TNS -8.70 ns), bank 3 read_data[37] to A_DIN[63];
+               shift-mode hold -0.038 ns at slow (scan_in[6] to bank 0 stage2_addr[3]); functional
+               hold met at every corner
+electrical     8 slew pins at slow (worst _65674_/A1 3.234 ns against 2.507), 3 memory read data pins
+               over 64 fF (bank 2 A_DOUT[19] 66.7 fF)
+routing        the bond pads counted as TopMetal2 routing ('tool:' row); 0 um of signal wire on TopMetal2
+grid, lvs      pass (the supply pins of the kept cells are tied by the round's global_connect)
+ir, power      pass: VDD 1.480%, VSS 1.456% against the top's 2.5% (1.599% and 1.578% with the
+               partition); 281.7 mW with the four partitions
+drc            pass (main rules; the kit's extra rules are not run above 10,000 cells)
+levels, goals  pass (die area 11,924,640 um2 at its bound)
+=============  ==========================================================================================
 
 The project's reports on the same database and parasitics (``make reports-alwar_rx`` with sign-off's
 layout netlists and per-corner parasitics of both levels, build/reports6):
