@@ -666,5 +666,11 @@ The later full sign-off rel-5 (commit 44f95ee, no views built) leaves the top wi
 27 endpoints at slow (the gather's one-cycle angle product, then bank 1's write data) and the bond-pad
 row; hold in both modes, slew, capacitance, DRC, LVS and the static drop are met, core_clk skew over
 both levels is 0.698 ns and insertion 4.755 ns at slow (runs/alwar_rx/release5.rst,
-runs/reports/rel5_top_summary.txt). The views above stay those of Release 1.0 until a run builds new
-ones.
+runs/reports/rel5_top_summary.txt).
+
+rel-6 (commit d5bc914, the partition kept from rel-3) built the views again, 20 of 20 read back, on a
+top that misses setup by 0.153 ns on 5 endpoints at slow after three closing rounds; its layout, LVS,
+power and drop checks have no result in that run (runs/alwar_rx/release6.rst). Its core_clk skew over
+both levels is 0.599 ns and insertion 4.634 ns at slow, and the top's own registers lie within
+0.208 ns of the partitions' latest clock pin (runs/reports/rel6_top_summary.txt). The views of
+Release 1.0 stay the released ones until a signed-off run replaces them.

@@ -1073,12 +1073,14 @@ Status of the figures
 
 Both levels have been built from a clean checkout, routed and run through the full sign-off in one
 ``make signoff`` (Release 1.0, run rel-1, commit b9a949b). The latest full sign-off of both levels is
-rel-5 (commit 44f95ee, with the partition's stages and the top's up to the tree kept from earlier
-runs of the same inputs). The partition is signed off. The top is not: in rel-5 its setup at slow
-misses by 0.268 ns on 27 endpoints, and the routing check counts the bond pads as routing. The gather's
-two-cycle angle (above) and a third closing round came after rel-5 and are not in a finished layout
-yet. The run table in runs/ names the run behind every other figure. The sizes and margins derived
-above are kept as the budgets that those runs are judged against.
+rel-6 (commit d5bc914, with the partition's stages kept from rel-3). The partition is signed off. The
+top is not: in rel-6 its setup at slow misses by 0.153 ns on 5 endpoints after three closing rounds,
+the routing check counts the bond pads as routing, and its layout, LVS, power and drop checks have no
+result, since that run's recipe started them before the partition's report existed. Two flow changes
+came after rel-6 (the arithmetic mapped module by module at synthesis, and the global route timed
+with wire on every net) and are not in a finished layout yet. The run table in runs/ names the run
+behind every other figure. The sizes and margins derived above are kept as the budgets that those
+runs are judged against.
 
 .. list-table::
    :header-rows: 1
@@ -1092,17 +1094,19 @@ above are kept as the budgets that those runs are judged against.
      - top testbench ``workload`` run at sign-off (rel-1)
    * - partition: setup +0.292 ns, hold +0.031 ns, 54.8 mW, 0.118% static drop, DRC and LVS clean
      - rel-1
-   * - top: setup -0.268 ns (the gather's one-cycle angle product, then bank 1 write data), hold met
-       at every corner in both modes (+0.050 ns), DRC and LVS clean, static drop 1.391% (VDD) and
-       1.455% (VSS) against the top's share of 2.5%
+   * - top: setup -0.153 ns (the correction's second multiplier, the gather's first angle step and
+       one bank write pin), hold met at every corner in both modes
+     - rel-6 (full sign-off)
+   * - top: DRC and LVS clean, static drop 1.391% (VDD) and 1.455% (VSS) against the top's share of
+       2.5%
      - rel-5 (full sign-off; drop from the project's report on the same layout)
-   * - lane window from the pads: setup +0.870 ns and hold +0.812 ns at worst at slow, spread at most
-       0.393 ns, insertion at most 2.316 ns
-     - lane capture report on rel-5's layout
-   * - core_clk: 0.325 ns inside a partition, 0.057 ns between the partition pins, the top's registers
-       up to 0.314 ns later than the partitions' latest (budget 0.25 ns, missed), 0.698 ns of skew and
-       4.755 ns of insertion over both levels at slow
-     - core clock report on rel-5's layout
+   * - lane window from the pads: setup +0.867 ns and hold +0.815 ns at worst at slow, spread at most
+       0.393 ns, insertion at most 2.314 ns
+     - lane capture report on rel-6's layout
+   * - core_clk: 0.325 ns inside a partition, 0.064 ns between the partition pins, the top's registers
+       up to 0.208 ns later than the partitions' latest (budget 0.25 ns), 0.599 ns of skew and
+       4.634 ns of insertion over both levels at slow
+     - core clock report on rel-6's layout
    * - top in rel-1, for comparison: setup -1.218 ns, shift hold -0.038 ns, core_clk skew 1.913 ns and
        insertion 6.008 ns at slow
      - rel-1

@@ -130,5 +130,14 @@ Full sign-off (signoff 1.6d), the two levels side by side as d5bc914 runs them:
   These five checks therefore have no result on rel-6. Record: the wire length, 3,409,600 um, is
   outside the recorded 3,646,900 um +/- 72,900, and power was not measured.
 
-The project's reports on rel-6 ran after the sign-off runs (see runs/README.rst); the hand-off views
-followed.
+The five checks without result were run again on the same layout once the partition's report
+existed, ``signoff run signoff/alwar_rx.toml --only drc,lvs,power,ir,levels -j 4 --out
+build/signoff_runs/top_checks`` (03:47 to 04:53): all five pass. drc 3 of 3 (591 KLayout rules and
+density, 0 markers), lvs 28 of 28 (126,493 instances, 48,071 nets, 107 ports, no open or short),
+power 281.09 mW, static drop 1.388% (VDD) and 1.452% (VSS) against the top's 2.5%, and levels
+(the partition's report says PASS). So on rel-6 every check of the top passes but setup and the
+routing check's 'tool:' row, and the record.
+
+The project's reports on rel-6 ran after the sign-off runs (runs/reports/rel6_top_summary.txt): all
+pass but flat setup (as at sign-off) and the IR report, which found no ir result in the first run.
+The hand-off views followed: 20 of 20 read back.

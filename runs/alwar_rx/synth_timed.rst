@@ -94,3 +94,15 @@ worst bank path carries five ``sg13g2_dlygate4sd3_1`` (3.48 ns at slow) on the g
 long and short paths share ahead of the write pin, and the global route's hold repair started from
 -0.751 ns on 759 endpoints (rel-6: -0.685 ns on 565). The flow repairs hold with the setup repair's
 margin of 0 ns. That is the next change (runs/alwar_rx/hold_margin.rst).
+
+After rel-8's route
+-------------------
+
+rel-8 (the first routed run of this change and of runs/alwar_rx/grt_parasitics.rst) has a new
+worst class before its closing rounds: the rotation's sum, ``u_gather.u_rotation.u_multiplier.product[14]``
+to ``u_gather.u_rotation.first_q[33]``, -1.489 ns at sign-off (top_close1), a ripple of about 30
+gates behind a register output with 228 fF of load. The class list above did not include that
+endpoint. Timed the same way before wires, ``first_q`` arrives at 3.90 ns flat, 3.48 ns with the
+bank, multiplier and CORDIC kept, and 2.43 ns with every module kept (the last column), so the
+``rotation`` module would gain about 1 ns if it joined ``SYNTH_TIMED_MODULES``. That waits for
+rel-8's closing rounds, which buffer such loads.

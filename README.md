@@ -17,132 +17,108 @@ map and the two error-term memories in the middle band. runs/alwar_rx/route.png 
 
 ## Status
 
-**Two runs of the current flow were under way and are stopped unfinished** (figures as of their stop):
+**The design is not signed off: the partition is, the top is not.** The latest full run is rel-6
+(runs/alwar_rx/release6.rst): `make signoff NUM_CORES=11` on commit d5bc914 in a kept build folder
+(the partition's stages kept from rel-3, the top from synthesis), route stage, three closing rounds,
+full sign-off of both levels, the project's reports and the hand-off views. It is not a clean-clone
+run; **Release 1.0 (commit b9a949b, run rel-1) stays the last run from a clean clone.** Figures below
+are rel-6's unless a line names another run.
 
-- rel-6 (runs/alwar_rx/release6.rst): `make signoff NUM_CORES=11` on d5bc914 in rel-5's build
-  folder, the partition kept, the top from synthesis. The route stage took 2 h 33 min (12 detailed
-  route iterations, one slow tile; two antenna rounds) and is clean; sign-off's routing check has no
-  rule violation left (the trunk's four of rel-5 are gone), only the 'tool:' row. Before any closing
-  round the top's setup is -2.357 ns on 245 endpoints (rel-5 at the same point: -3.794 ns on 479),
-  bank write data leading; the gather's angle register has +2.787 ns. **After the first closing
-  round: -0.332 ns on 45 endpoints, TNS -5.65 ns** (rel-5 after its first: -2.646 ns on 79), hold and
-  clocks met, 37 of the 45 bank write data pins, two partition input diodes over the slew limit. The
-  run was stopped in the second round; rounds 2 and 3, the full sign-off runs, the reports and the
-  views have no result.
-- rel-7: `make signoff NUM_CORES=11 RX_NUM_CORES=12` in a clean clone of 2516594 (the same design and
-  flow as rel-6), from 21:05. The partition took 65 min and came out the same as the signed-off one
-  (routed and final databases and the Liberty and LEF views identical to rel-3's; the GDS differs in
-  its time stamps only). The top repeated rel-6's synthesis, placement and tree exactly but not its
-  global route: the antenna repair after it found 121 violations against 120, so from there on rel-7 is
-  a layout of its own. It was in detailed routing at the stop; its finished stages are kept.
+- Partition `rx_channel`: **SIGNOFF PASS** (29 checks; setup +0.292 ns, hold +0.031 ns, as rel-1).
+- Top `alwar_rx`: **SIGNOFF FAIL, not signed off.** 23 checks pass: electrical (19 of 19), hold at
+  every corner in both modes, clocks, antenna, structure, crossings, grid, equiv, gatesim, rtl, bench
+  (15 of 15), coverage, mutants, macros, placement, size, goals. Open:
+  - setup -0.153 ns at slow on 5 of 11,485 endpoints (TNS -0.39 ns): the correction's second
+    multiplier (-0.153 ns), the gather's `product_low_q[15]` (-0.102 ns), bank 2's `A_DIN[54]`
+    (-0.014 ns); -2.357 ns on 245 endpoints before the rounds, -0.332 ns after the first,
+    -0.190 ns after the second;
+  - the routing check counts the kit's bond pads (TopMetal2 only) as routing above TopMetal1
+    ('tool:' row, tried again on rel-6: unchanged); sign-off's wire length per layer (0 um of signal
+    wire on TopMetal2) stands in;
+  - drc, lvs, power, ir and levels stopped with an error in that run: d5bc914's recipe ran the two
+    sign-off runs side by side and the top's reached those checks before the partition's report
+    existed ("macro.report: there is no file build/signoff_runs/rx_channel/report.json"). Fixed in
+    46d7b60: the partition's sign-off now runs beside the top's flow, and the top's sign-off after
+    it. Run again on rel-6's layout afterwards (`--only drc,lvs,power,ir,levels`), **all five
+    pass**: DRC 3 of 3 (0 markers), LVS 28 of 28, power 281.09 mW, static drop 1.388% (VDD) and
+    1.452% (VSS) against 2.5%;
+  - record: wire length 3,409,600 um against the recorded 3,646,900 um, power not measured (in the
+    first run).
+- Project reports on rel-6 (runs/reports/rel6_top_summary.txt): all pass but flat setup (-0.153 ns,
+  as at sign-off) and the IR report (no ir result in the sign-off run, above). core_clk skew 0.599 ns
+  at slow (0.7), insertion 4.634 ns (6.0); by part 0.325 ns inside a partition (0.35), 0.064 ns
+  branch mismatch (0.10) and the top's own registers 0.208 ns late (0.25, met; rel-5 0.314 ns);
+  lane window and spread met at both corners, lane insertion at most 2.314 ns; result pin spread
+  0.570 ns (0.6); shift hold met (+0.136 ns slow, +0.031 ns fast).
+- Hand-off views on rel-6: 20 of 20 read back (`make views`; the setup miss stands in the top's
+  timing view).
 
-**The latest full run is rel-5, on commit 44f95ee** (runs/alwar_rx/release5.rst). `make signoff
-NUM_CORES=11` built the top's route stage, final stage and both closing rounds and ran the full
-sign-off runs of both levels (15:31 to 18:26); the project's reports and the hand-off views that
-follow were under way when the run was stopped at 18:47. It is not a clean-clone
-run: scripts/stage.py kept the partition's stages (rel-3, 12 threads) and the top's stages up to the
-tree (rel-4, 12 threads) in the same build folder, since their inputs were unchanged, and an earlier
-start on 4458191 (13:18) had routed the top and stopped in the first closing round (DRT-0206 on the
-clock trunk's root net, fixed by 44f95ee). **Release 1.0 (commit b9a949b, run rel-1) stays the last
-run from a clean clone.** The design is not signed off: the partition is, the top is not. Figures
-below are rel-5's unless a line names another run.
+**Two causes of the top's setup misses were found after rel-6, both in the flow, and fixed:**
 
-- Partition `rx_channel`: **SIGNOFF PASS** (29 checks; setup +0.292 ns, hold +0.031 ns, the same
-  figures as rel-1).
-- Top `alwar_rx`: **SIGNOFF FAIL, not signed off.** 27 checks pass, drc (3 of 3),
-  lvs (28 of 28), ir, power, grid, clocks, antenna, equiv, gatesim, bench, coverage and mutants among
-  them; electrical's own items all pass (slew and capacitance met at every corner), and hold is met
-  at every corner in both modes (+0.050 ns). Open:
-  - setup -0.268 ns at slow on 27 endpoints (TNS -2.57 ns): the gather's phase register to its angle
-    register (-0.268 ns) and bank 1's read data to its write data pins (-0.238 ns and after);
-  - the routing check counts the kit's bond pads (TopMetal2 only) as routing above TopMetal1 ('tool:'
-    row, tried again in rel-5, unchanged); sign-off's wire length per layer (0 um of signal wire on
-    TopMetal2) stands in;
-  - two pending rows that rel-5 no longer needs (electrical and shift hold pass): sign-off fails
-    each with "nothing fails under the pending row: remove the row", since the run read the rows of
-    44f95ee; the rows are gone from signoff/pending since;
-  - record: the setup figure moved from the recorded -1.218 ns; runs/signoff.csv was renewed after
-    the run with `signoff run signoff/alwar_rx.toml --only slack --record` on the same layout.
-- Project reports on rel-5: the partition's passed in the run; the top's were run afterwards on the
-  same layout and sign-off data (`make reports-alwar_rx` in rel-5's build folder,
-  runs/reports/rel5_top_summary.txt). All pass but two: flat setup -0.268 ns (as at sign-off) and
-  the skew budget's part for the top's own registers, 0.314 ns late against 0.25 ns; the whole
-  core_clk skew is 0.698 ns at slow against 0.7 ns (1.913 ns in rel-1) and insertion 4.755 ns.
-- Hand-off views: not built from rel-5 (same reason); Release 1.0 built and read back 20 of 20.
+- 46d7b60, synthesis (runs/alwar_rx/synth_timed.rst): ABC's area script, which the flow uses, has
+  no delay target and relaxes every path of a module up to the module's longest. Mapped flat, the top
+  was one module led by the CORDIC stages (5.73 ns at slow before wires), so the bank add, the
+  multipliers and the rest were mapped slow (bank add 4.80 ns). The bank update, multiplier and
+  CORDIC modules are now mapped each on its own and flattened right after (same cell names): every
+  class of the top's setup paths is 1.0 to 1.7 ns shorter before wires (bank add 3.13 ns), with
+  5,319 fewer cells and 1.6% less area; after the tree core_clk meets setup (+0.053 ns against
+  rel-6's -0.586 ns, exp13).
+- b288508, global route (runs/alwar_rx/grt_parasitics.rst): since the clock pre-route (43adfcb) the
+  stage read the clock wires back with `read_spef`, which drops every other net's parasitics, so
+  its repair timed all signal nets without wire, saw setup met and large hold misses, and filled the
+  bank paths with hold delay cells (five, 3.48 ns, on one bank path). The stage is now timed with
+  placement parasitics for every net, and hold repair keeps 1.0 ns of setup slack. At global route
+  the top meets setup (+0.029 ns, TNS 0) and hold (+0.100 ns) for the first time (exp13 try3; rel-6:
+  -1.550 ns, TNS -47.0 ns).
 
-From the route stage to the end, in rel-5 (records in runs/alwar_rx/release5.rst):
+REL8_STATE
 
-| Point | Setup at slow | Other misses |
-|---|---|---|
-| Flow database after the route stage (flow extraction) | -3.168 ns, TNS -176.2 ns | shift hold -0.425 ns |
-| First closing sign-off run (top_close1) | -3.794 ns, 479 endpoints, TNS -325.7 ns | recovery -0.706 ns; shift hold -0.400 ns; 19 slew and 12 capacitance pins; 2 clock pins over 150 ps; 4 same-net spacing violations on the clock trunk |
-| After the first round (top_close2, timing only) | -2.646 ns, 79 endpoints, TNS -46.9 ns | 10 slew pins (partition input diodes), 3 capacitance pins |
-| After the second round (full sign-off) | -0.268 ns, 27 endpoints, TNS -2.57 ns | none but the routing 'tool:' row: electrical, shift hold, recovery, clock slew and the trunk's spacing met |
-
-The second round took 67 of the route stage's hold delay cells on failing paths down to buffers where
-hold allowed and put in 33 repeater chains on long nets of failing paths; on the route stage's
-database the worst bank path carried three such delay cells (2.07 ns).
-
-After rel-5, main carries these changes, which no full run has finished with yet:
-
-- 6c2bd96 gives the clock trunk the closing round's rule (double width on Metal3 to Metal5 only) from
-  the tree stage on, judged on rel-5's routed database in a scratch trial (trunk-ndr-1,
-  runs/alwar_rx/trunk_rule1.rst: the routing check's four spacing violations gone, partition clock
-  pins 0.02 ns later).
-- d5bc914 forms the gather's entry angle over two cycles (runs/alwar_rx/angle_pipeline.rst: rel-5's
-  worst path was this one-cycle product; bench 15 of 15, 2,056 cycles a record, no dropped frame),
-  adds a third closing round to the top's flow (runs/alwar_rx/round3.rst: on rel-5's layout it took
-  the failing endpoints from 27 to 19 and bank 1's write data from -0.238 to -0.190 ns, but made the
-  angle path 0.08 ns worse), and runs the two full sign-off runs side by side.
-
-CI: `bash .ci/run` on a clean clone of 05217cd with an empty HOME: CI PASS in 1,825 s
-(SIGNOFF_CORES=4, beside rel-6 and rel-7), on the machine of rel-5; on d5bc914 1,539 s.
+CI_LINE
 
 Open work:
 
-- Top setup, the last 27 endpoints of rel-5 (-0.268 ns): the angle path is changed in the RTL and the
-  bank paths get a third closing round (d5bc914); rel-6 and rel-7 carry both and were stopped before
-  their closing rounds.
-- Bank write data: the bank update logic still lies up to about 1 mm from its memory's pins after
-  placement (bank 3's `A_DIN[2]` net at 230 fF on the routed flow database of the scratch trial
-  place-7c, whose placement rel-5 repeats); four fences along the pin
-  row have cost more at placement than they gained (runs/alwar_rx/bank_fence6.rst), and the
-  specification's reach of about 100 um per bank path is not met.
-- A full run from a clean clone of the current flow: rel-7 is one, stopped in the top's detailed
-  route. From the stage times of rel-3, rel-5 and rel-6 the whole run takes about six and a half hours
-  at 11 threads (partition 65 min, top route one to two and a half hours, three closing rounds about
-  two hours, sign-off runs about one hour, reports and views about half an hour), so it is run in
-  parts: scripts/stage.py keeps each finished stage by the content of its inputs.
-- The hand-off views on rel-5's layout were not built (the stop of the run came first).
-- core_clk skew budget, the top's own part (signoff/pending): 0.314 ns late against 0.25 ns at slow
-  in rel-5; the whole skew (0.698 ns) and insertion (4.755 ns) are met.
-- The `routing:top_layer` 'tool:' row: tried again in rel-5's full sign-off: unchanged, the 103 bond pads.
+- Top setup: rel-6's last five endpoints (-0.153 ns) are classes that 46d7b60 shortens by 0.5 to
+  1.4 ns before wires; rel-8 is the first routed run with both flow fixes.
+- The full sign-off of the current flow: rel-8's, after its closing rounds (the order of the two
+  sign-off runs is fixed).
+- A full run from a clean clone of the current flow. From the stage times of rel-3, rel-5 and rel-6
+  the whole run takes about six and a half hours at 11 threads, so it runs in parts: scripts/stage.py
+  keeps each finished stage by the content of its inputs.
+- Bank write data: the specification's reach of about 100 um per bank path is not met (the bank
+  logic lies up to about 1 mm from its memory's pins; four fences along the pin row cost more than
+  they gained, runs/alwar_rx/bank_fence6.rst). The memories' clocks also arrive 0.5 ns before some of
+  their data registers' at slow and 0.2 ns after at fast (rel-6), which costs setup and hold at the
+  write pins alike.
+- The clock pre-route's own global route reports vertical congestion at the result FIFO's gated
+  clocks (usage 315 against 30 on one edge, exp13); not yet read further.
+- The `routing:top_layer` 'tool:' row: tried again in rel-6's full sign-off: unchanged, the 103 bond
+  pads.
 
 ## Targets and results
 
 Figures are from the Release 1.0 run (rel-1, commit b9a949b), unless a row names another run (rel-5:
-commit 44f95ee, runs/alwar_rx/release5.rst).
+commit 44f95ee, runs/alwar_rx/release5.rst; rel-6: commit d5bc914, runs/alwar_rx/release6.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL on setup (and stale pending rows), routing 'tool:' row | rel-5 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL: setup open, routing 'tool:' row; drc, lvs, power, ir and levels pass when run after the partition's report exists (sign-off order, fixed in 46d7b60) | rel-6 |
 | Setup at slow, partition | WNS >= 0 at sign-off | +0.292 ns func, +13.9 ns shift | rel-1 |
 | Hold, partition | >= 0 at every corner | +0.031 ns (fast, both modes) | rel-1 |
-| Setup at slow, top | WNS >= 0 | -0.268 ns (27 endpoints, TNS -2.57 ns) | rel-5 |
-| Hold, top | >= 0 | +0.050 ns, met at every corner in both modes | rel-5 |
+| Setup at slow, top | WNS >= 0 | -0.153 ns (5 endpoints, TNS -0.39 ns); +0.029 ns at global route with the current flow (exp13) | rel-6 |
+| Hold, top | >= 0 | met at every corner in both modes (+0.031 ns flat at fast) | rel-6 |
 | Throughput | no dropped frame | 0 dropped frames | rel-1 (bench workload) |
 | Record time | about 2,050 cycles, goal 2,080 | 2,056 core cycles | rel-1 (bench workload) |
-| Lane window | slack >= 0 at both corners, spread <= 0.5 ns, insertion <= 3.5 ns | setup +0.870 to +0.921 ns and hold +0.812 to +0.824 ns at slow, +1.104 to +1.128 and +1.174 to +1.175 ns at fast; spread at most 0.393 ns; insertion at most 2.316 ns | rel-5 (runs/reports/rel5_top_summary.txt) |
-| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat, flops only | insertion 4.755 ns, skew 0.698 ns at slow (2.147 and 0.346 ns at fast); by part 0.325 ns inside a partition (0.35), 0.057 ns branch mismatch (0.10), the top's registers 0.314 ns late (0.25, missed) | rel-5 (runs/reports/rel5_top_summary.txt) |
-| Result pin spread <= 0.6 ns | both edges | 0.543 ns slow, 0.473 ns fast | rel-5 |
-| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.118% VDD, 0.122% VSS; top VDD 1.391%, VSS 1.455%; totals 1.510% and 1.577% | rel-5 (project report) |
-| DRC, LVS | clean | partition clean; top DRC (3 of 3) and LVS (28 of 28) clean | rel-5 |
+| Lane window | slack >= 0 at both corners, spread <= 0.5 ns, insertion <= 3.5 ns | setup +0.867 to +0.914 ns and hold +0.815 to +0.834 ns at slow, +1.103 to +1.128 and +1.175 to +1.178 ns at fast; spread at most 0.393 ns; insertion at most 2.314 ns | rel-6 (runs/reports/rel6_top_summary.txt) |
+| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat, flops only | insertion 4.634 ns, skew 0.599 ns at slow (2.083 and 0.281 ns at fast); by part 0.325 ns inside a partition (0.35), 0.064 ns branch mismatch (0.10), the top's registers 0.208 ns late (0.25) | rel-6 (runs/reports/rel6_top_summary.txt) |
+| Result pin spread <= 0.6 ns | both edges | 0.570 ns slow, 0.472 ns fast | rel-6 |
+| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.118% VDD, 0.122% VSS; top VDD 1.388%, VSS 1.452% (sign-off's ir check); totals 1.506% and 1.574% | rel-6 (top, sign-off's ir check), rel-5 (partition, project report) |
+| DRC, LVS | clean | partition clean; top DRC (3 of 3) and LVS (28 of 28) clean | rel-6 (checks run again after the partition's report) |
 | Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | rel-1 (reports) |
 | Die | 1.6:1, at most 11,924,640 um2 | 4,368 x 2,730 um = 1.600, 11,924,640 um2 | rel-1 |
 | Partition utilization | 53% | 55.7% by sign-off's count with taps and fill | rel-1 |
 | Cells, partition | about 16,000 | 34,204 synthesized | rel-1 |
-| Power | (for information) | 281.7 mW with the four partitions (54.8 mW each) | rel-1 |
-| Hand-off views | every view read back | 20 of 20 | rel-1 |
+| Power | (for information) | 281.09 mW with the four partitions (54.76 mW each) | rel-6 |
+| Hand-off views | every view read back | 20 of 20 | rel-6 (rel-1 from a clean clone) |
 
 The die outline follows from the partition outline (1,760.16 x 680.4 um at 53% utilization), the
 pad rows and the 1.6:1 ratio (doc/spec.rst, floorplan).
