@@ -71,19 +71,36 @@ are rel-6's unless a line names another run.
   the top meets setup (+0.029 ns, TNS 0) and hold (+0.100 ns) for the first time (exp13 try3; rel-6:
   -1.550 ns, TNS -47.0 ns).
 
-REL8_STATE
+**rel-8, the first run with both fixes, was under way at the stop** (runs/alwar_rx/release8.rst):
+`make signoff NUM_CORES=11 RX_NUM_CORES=12` on b288508 in rel-7's clone, pulled from its clean
+checkout of 2516594, from 03:14. The partition's stages were kept from that clean clone (rel-7, its
+inputs unchanged) and its sign-off, run beside the top's flow, gives **SIGNOFF PASS** (29 checks).
+The top ran from synthesis: the route stage took about an hour (global route 15 min, detailed route and the
+antenna hook 45 min, against 2 h 33 min in rel-6), clean, 3,351,304 um, no antenna violation; before
+the closing rounds sign-off's timing reads setup **-1.489 ns on 153 endpoints, TNS -60.1 ns**
+(rel-6 at the same point: -2.357 ns on 245, TNS -173.5 ns). The rotation's sum leads (-1.489 ns),
+then the gather's raw-entry registers behind a state decode with long loads (-0.92 ns) and bank 1
+and 2 write data (30 endpoints). **After the first closing round: setup -0.002 ns on 1 endpoint** (the
+rotation's `first_q[33]`), hold and clocks met, 8 partition input diodes over the slew limit (rel-6
+after its first round: -0.332 ns on 45 endpoints).
+The second round was running at the stop.
 
-CI_LINE
+CI: `bash .ci/run` on a clean clone of b288508 with an empty HOME: CI PASS in 1,788 s (4 cores,
+beside rel-8); on da49632 (the code of b288508 with records and pending rows) CI PASS in 1,526 s.
 
 Open work:
 
-- Top setup: rel-6's last five endpoints (-0.153 ns) are classes that 46d7b60 shortens by 0.5 to
-  1.4 ns before wires; rel-8 is the first routed run with both flow fixes.
-- The full sign-off of the current flow: rel-8's, after its closing rounds (the order of the two
-  sign-off runs is fixed).
-- A full run from a clean clone of the current flow. From the stage times of rel-3, rel-5 and rel-6
-  the whole run takes about six and a half hours at 11 threads, so it runs in parts: scripts/stage.py
-  keeps each finished stage by the content of its inputs.
+- Top setup and the full sign-off of the current flow: rel-8 goes on from its kept stages with the
+  same command in the same clone (`make signoff NUM_CORES=11 RX_NUM_CORES=12`): the rest of its
+  closing rounds, the top's full sign-off, the reports and the views. If the rotation's sum still
+  misses, keeping `rotation` in SYNTH_TIMED_MODULES takes about 1 ns off that path before wires
+  (runs/alwar_rx/synth_timed.rst, after rel-8's route).
+- A release from a clean clone of the current flow. rel-8 is one in effect (rel-7's clean clone,
+  pulled, with the partition's stages kept by the content of their inputs). From rel-7's and
+  rel-8's stage times the whole run takes about six hours at 11 threads (partition 65 min, the top
+  from synthesis to its first closing sign-off about 1 h 35 min, three closing rounds about 2 h, the
+  top's sign-off about 1 h, reports and views about half an hour), so it runs in parts:
+  scripts/stage.py keeps each finished stage.
 - Bank write data: the specification's reach of about 100 um per bank path is not met (the bank
   logic lies up to about 1 mm from its memory's pins; four fences along the pin row cost more than
   they gained, runs/alwar_rx/bank_fence6.rst). The memories' clocks also arrive 0.5 ns before some of
@@ -140,7 +157,7 @@ database is kept under build/), `make signoff` (every level from RTL to GDS, the
 the project's reports, hours, not run in CI), `make reports` and `make reports-selftest`. A layout
 repeats exactly only at the thread count it was made with: the signed-off partition was made at 12
 threads and the top's runs since rel-4 at 11, so `make signoff NUM_CORES=11 RX_NUM_CORES=12` rebuilds
-them (about six and a half hours on this machine, from the stage times of rel-3 and rel-5).
+them (about six hours on this machine, from the stage times of rel-7 and rel-8).
 `python3 model/rx_channel_model.py` and `python3 model/gather_model.py` run the
 models' self-tests; `model/gen_partition_cases.py` and `model/gen_top_cases.py` rewrite tests/cases/.
 
