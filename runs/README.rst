@@ -790,9 +790,9 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - b288508 (rel-7's clean clone of 2516594, pulled; the partition's stages kept from it, NUM_CORES=11,
        RX_NUM_CORES=12)
      - partition sign-off SIGNOFF PASS; top: route stage about 60 min (detailed route clean,
-       3,351,304 um, antenna 0), first closing round and its timing check (top_close2); stopped in the second round
-     - -0.002 after round 1 (1 endpoint); -1.489 before the rounds (153 endpoints; rel-6 -2.357)
-     - -0.002 after round 1; -60.1 before
+       3,351,304 um, antenna 0), two closing rounds and their timing checks (top_close2, top_close3); stopped in the third round
+     - -0.246 after round 2 (4 endpoints); -0.002 after round 1 (1 endpoint); -1.489 before the rounds (153 endpoints; rel-6 -2.357)
+     - -0.73 after round 2; -0.002 after round 1; -60.1 before
      - met after round 1 (+0.040)
      - 0
      - 0 (router)

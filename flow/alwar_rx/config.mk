@@ -43,7 +43,7 @@ export ABC_AREA = 1
 # ABC maps a module as one network and relaxes every path that is shorter than the network's
 # longest. These modules are mapped each on its own and flattened after, reason in synth.tcl.
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/alwar_rx/synth.tcl
-export SYNTH_TIMED_MODULES = bank_update multiplier cordic
+export SYNTH_TIMED_MODULES = bank_update multiplier cordic rotation
 export REMOVE_ABC_BUFFERS = 1
 
 # Without this, a buffer is put between each output pad and its port. The netlist keeps those

@@ -89,6 +89,23 @@ The one failing endpoint is the rotation's ``first_q[33]`` from ``u_multiplier.p
 on its 1,099 um net from ``product[15]`` and one on a 240 um net after it. In rel-6 the second round
 also cleared the partition input diodes' slew.
 
-Rounds 2 and 3, the top's full sign-off, the reports and the views were not reached before the stop.
-The build folder keeps every finished stage; the same command in the same clone goes on from the
-second round.
+After the second round (top_close3, the round's own parasitics and timing check, 06:03):
+
+=================================  ==============================  ==============================
+Figure                             rel-6 after round 2             rel-8 after round 2
+=================================  ==============================  ==============================
+setup, func, slow                  -0.190 ns, 16 endpoints,        -0.246 ns, 4 endpoints,
+                                   TNS -0.95 ns                    TNS -0.73 ns
+=================================  ==============================  ==============================
+
+The second round made the rotation's sum worse: ``first_q[33]`` from -0.002 to -0.246 ns, with
+``first_q[32]`` and ``first_q[31]`` joining it, after the four repeaters on the 1,099 um net of
+``product[15]``; the fourth endpoint is bank 1 ``A_DIN[25]`` (-0.088 ns). The round's parasitics
+check passed, so its layout stands and the third round starts from it. The product register lies
+1.1 mm from the adder that it feeds, and the adder itself is a ripple of about 30 gates (mapped
+with the rest of the top, runs/alwar_rx/synth_timed.rst). A closing round cannot shorten that
+logic, so the rotation module is the next one to map on its own.
+
+The third round, the top's full sign-off, the reports and the views were not reached before the
+stop. The build folder keeps every finished stage; the same command in the same clone goes on from
+the third round.

@@ -104,5 +104,29 @@ to ``u_gather.u_rotation.first_q[33]``, -1.489 ns at sign-off (top_close1), a ri
 gates behind a register output with 228 fF of load. The class list above did not include that
 endpoint. Timed the same way before wires, ``first_q`` arrives at 3.90 ns flat, 3.48 ns with the
 bank, multiplier and CORDIC kept, and 2.43 ns with every module kept (the last column), so the
-``rotation`` module would gain about 1 ns if it joined ``SYNTH_TIMED_MODULES``. That waits for
-rel-8's closing rounds, which buffer such loads.
+``rotation`` module would gain about 1 ns if it joined ``SYNTH_TIMED_MODULES``.
+
+rel-8's second closing round made that path worse (-0.246 ns on 4 endpoints, runs/alwar_rx/release8.rst),
+so ``rotation`` joins the list. Synthesized with the four kinds kept (the same probe):
+
+====================  ===============  ===============
+class                 bank,            bank,
+                      multiplier,      multiplier,
+                      CORDIC           CORDIC,
+                                       rotation
+====================  ===============  ===============
+rotation sum          3.48             **2.41 to 2.50**
+(``first_q``)
+bank write data       3.134            3.118
+correction product    3.563            3.605
+rotation product      3.495            3.759
+CORDIC stage          4.079            4.158
+gather angle          3.592            3.782
+map address           3.000            3.087
+correction first      4.170            3.903
+cells (synthesis)     35,272           35,192
+area (um2)            2.810e6          2.810e6
+====================  ===============  ===============
+
+The rotation's sum gains about 1 ns; the other classes move by up to 0.26 ns either way, all still
+under the CORDIC's 4.16 ns, which rel-8 met at every round.

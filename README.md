@@ -82,19 +82,21 @@ the closing rounds sign-off's timing reads setup **-1.489 ns on 153 endpoints, T
 then the gather's raw-entry registers behind a state decode with long loads (-0.92 ns) and bank 1
 and 2 write data (30 endpoints). **After the first closing round: setup -0.002 ns on 1 endpoint** (the
 rotation's `first_q[33]`), hold and clocks met, 8 partition input diodes over the slew limit (rel-6
-after its first round: -0.332 ns on 45 endpoints).
-The second round was running at the stop.
+after its first round: -0.332 ns on 45 endpoints). The second round made the rotation's sum worse (-0.246 ns on 4 endpoints,
+TNS -0.73 ns, after repeaters on a 1,099 um net from the product register); the third round was
+running at the stop.
 
 CI: `bash .ci/run` on a clean clone of b288508 with an empty HOME: CI PASS in 1,788 s (4 cores,
 beside rel-8); on da49632 (the code of b288508 with records and pending rows) CI PASS in 1,526 s.
 
 Open work:
 
-- Top setup and the full sign-off of the current flow: rel-8 goes on from its kept stages with the
-  same command in the same clone (`make signoff NUM_CORES=11 RX_NUM_CORES=12`): the rest of its
-  closing rounds, the top's full sign-off, the reports and the views. If the rotation's sum still
-  misses, keeping `rotation` in SYNTH_TIMED_MODULES takes about 1 ns off that path before wires
-  (runs/alwar_rx/synth_timed.rst, after rel-8's route).
+- Top setup and the full sign-off of the current flow. After rel-8's second round the rotation's sum
+  leads (-0.246 ns), a ripple that a closing round cannot shorten, so main now also maps the
+  `rotation` module on its own (about 1 ns less on that path before wires,
+  runs/alwar_rx/synth_timed.rst); no layout has that change yet. `git pull` and `make signoff
+  NUM_CORES=11 RX_NUM_CORES=12` in rel-8's clone redo the top from synthesis and keep the partition;
+  the same command without the pull finishes rel-8 itself from its third round.
 - A release from a clean clone of the current flow. rel-8 is one in effect (rel-7's clean clone,
   pulled, with the partition's stages kept by the content of their inputs). From rel-7's and
   rel-8's stage times the whole run takes about six hours at 11 threads (partition 65 min, the top
