@@ -86,8 +86,9 @@ after its first round: -0.332 ns on 45 endpoints). The second round made the rot
 TNS -0.73 ns, after repeaters on a 1,099 um net from the product register); the third round was
 running at the stop.
 
-CI: `bash .ci/run` on a clean clone of b288508 with an empty HOME: CI PASS in 1,788 s (4 cores,
-beside rel-8); on da49632 (the code of b288508 with records and pending rows) CI PASS in 1,526 s.
+CI: `bash .ci/run` on a clean clone with an empty HOME (4 cores, beside rel-8): CI PASS on b288508
+in 1,788 s, on da49632 in 1,526 s, on 448cc25 in 1,552 s and on 24fd6b9 (the rotation mapped on its
+own) in 1,705 s.
 
 Open work:
 
