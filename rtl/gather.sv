@@ -110,14 +110,19 @@ module gather #(
   assign head_ready = with_data != 3'd0 && phasor_done[head_ptr];
 
   // Fetch: one request at a time, the reference slot first
-  logic       fetching;
-  logic [7:0] slots_requested;
-  logic [7:0] slots_received;
-  logic [1:0] reference_tag_q;
-  logic       reference_arrives;
+  logic        fetching;
+  logic        allocate;
+  logic        pair_valid;
+  logic [6:0]  pair_slot;
+  logic [14:0] pair_tone;
+  logic        lead_ready;
+  logic [7:0]  slots_requested;
+  logic [7:0]  slots_received;
+  logic [1:0]  reference_tag_q;
+  logic        reference_arrives;
 
   assign fetching = state != IDLE && state != REFERENCE && state != STATUS;
-  assign walk_pop = fetching && walk_valid && !gather_req && slots_requested != 8'(SLOTS)
+  assign allocate = fetching && pair_valid && !gather_req && slots_requested != 8'(SLOTS)
                     && allocated != 3'(RAW_SLOTS);
   assign reference_arrives = gather_valid && reference_tag_q[1];
   assign data_write = gather_valid && !reference_tag_q[1];
@@ -143,15 +148,74 @@ module gather #(
           gather_slot <= reference_slot;
         end
       end
-      if (walk_pop) begin
+      if (allocate) begin
         gather_req <= 1'b1;
-        gather_slot <= walk_slot;
+        gather_slot <= pair_slot;
         slots_requested <= slots_requested + 8'd1;
       end
       if (data_write)
         slots_received <= slots_received + 8'd1;
     end
   end
+
+  // Walk pairs
+  // Above depth 4 the gather queues pairs of its own and holds the header until the queue and the raw
+  // entries are full, because a long dropped run in the walk followed by a busy stretch of the banks
+  // outlasts the raw entries and the result FIFO, at the start of a record as well.
+  localparam int PAIR_SLOTS = QUEUE_DEPTH > 4 ? QUEUE_DEPTH - 4 : 0;
+
+  generate
+    if (PAIR_SLOTS == 0) begin : g_walk_pairs
+      assign walk_pop = allocate;
+      assign pair_valid = walk_valid;
+      assign pair_slot = walk_slot;
+      assign pair_tone = walk_tone;
+      assign lead_ready = 1'b1;
+    end else begin : g_pair_queue
+      localparam int POINTER_WIDTH = PAIR_SLOTS > 2 ? $clog2(PAIR_SLOTS) : 1;
+      localparam int COUNT_WIDTH = $clog2(PAIR_SLOTS + 1);
+
+      logic [6:0]               slot_store [PAIR_SLOTS];
+      logic [14:0]              tone_store [PAIR_SLOTS];
+      logic [POINTER_WIDTH-1:0] head;
+      logic [POINTER_WIDTH-1:0] tail;
+      logic [COUNT_WIDTH-1:0]   count;
+      logic [7:0]               pairs_taken;
+
+      assign walk_pop = fetching && walk_valid && count != COUNT_WIDTH'(PAIR_SLOTS)
+                        && pairs_taken != 8'(SLOTS);
+      assign pair_valid = count != '0;
+      assign pair_slot = slot_store[head];
+      assign pair_tone = tone_store[head];
+      assign lead_ready = allocated == 3'(RAW_SLOTS) && count == COUNT_WIDTH'(PAIR_SLOTS);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          head <= '0;
+          tail <= '0;
+          count <= '0;
+          pairs_taken <= '0;
+        end else begin
+          if (walk_pop)
+            tail <= tail == POINTER_WIDTH'(PAIR_SLOTS - 1) ? '0 : tail + 1'b1;
+          if (allocate)
+            head <= head == POINTER_WIDTH'(PAIR_SLOTS - 1) ? '0 : head + 1'b1;
+          count <= count + COUNT_WIDTH'(walk_pop) - COUNT_WIDTH'(allocate);
+          if (state == IDLE && rec_ready)
+            pairs_taken <= '0;
+          else if (walk_pop)
+            pairs_taken <= pairs_taken + 8'd1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (walk_pop) begin
+          slot_store[tail] <= walk_slot;
+          tone_store[tail] <= walk_tone;
+        end
+      end
+    end
+  endgenerate
 
   // Raw entry storage, sums on gated clocks
   genvar entry;
@@ -174,9 +238,9 @@ module gather #(
       assign raw_data[entry] = data_q;
 
       always_ff @(posedge clk) begin
-        if (walk_pop && alloc_ptr == entry) begin
-          raw_slot[entry] <= walk_slot;
-          raw_tone[entry] <= walk_tone;
+        if (allocate && alloc_ptr == entry) begin
+          raw_slot[entry] <= pair_slot;
+          raw_tone[entry] <= pair_tone;
         end
         for (int u = 0; u < 2; u++) begin
           if (phasor_write[u] && unit_entry[u] == entry) begin
@@ -463,15 +527,15 @@ module gather #(
       with_data <= '0;
       undispatched <= '0;
     end else begin
-      if (walk_pop)
+      if (allocate)
         alloc_ptr <= next_ptr(alloc_ptr);
       if (data_write)
         data_ptr <= next_ptr(data_ptr);
       if (head_pop)
         head_ptr <= next_ptr(head_ptr);
-      allocated <= allocated + 3'(walk_pop) - 3'(head_pop);
+      allocated <= allocated + 3'(allocate) - 3'(head_pop);
       with_data <= with_data + 3'(data_write) - 3'(head_pop);
-      undispatched <= undispatched + 3'(walk_pop) - 3'(dispatch_state == DISPATCH_START);
+      undispatched <= undispatched + 3'(allocate) - 3'(dispatch_state == DISPATCH_START);
     end
   end
 
@@ -546,7 +610,7 @@ module gather #(
           end
         end
         HEADER: begin
-          if (fifo_free != 5'd0)
+          if (fifo_free != 5'd0 && lead_ready)
             state <= SLOTS_RUN;
         end
         SLOTS_RUN: begin
@@ -571,7 +635,7 @@ module gather #(
     mark_last = 1'b0;
     mark_data = {record_count, record_channels, bypass_rotation_q, record_bypass_correction, skipped_q,
                  buffer_q, phase_q};
-    if (state == HEADER && fifo_free != 5'd0) begin
+    if (state == HEADER && fifo_free != 5'd0 && lead_ready) begin
       mark_valid = 1'b1;
       mark_first = 1'b1;
     end
