@@ -98,9 +98,11 @@ requirement is data valid 2.5 ns before and after each ``out_clk`` edge into 10 
 0.6 ns or less over the result pins and ``out_clk``.
 
 A record is sent back to back, 2,056 core cycles from its first rising edge to the end of the status
-word, because it only starts when 12 of its words are waiting. If the gather ever falls behind (only
-possible outside the map rule), a word slot inside the record is sent with ``res_valid`` and
-``res_data`` at 0 and STATUS bit 22 is set. The words stay in order.
+word. It only starts when 12 of its words are waiting, and at a ``QUEUE_DEPTH`` above 4 the gather also
+holds the header until it has the pairs of the first ``QUEUE_DEPTH`` slots in hand, which keeps it ahead
+for the whole record. If the gather ever falls behind (only possible outside the map rule), a word slot
+inside the record is sent with ``res_valid`` and ``res_data`` at 0 and STATUS bit 22 is set. The words
+stay in order.
 
 Partition ports
 ---------------

@@ -231,9 +231,10 @@ Gather
 ~~~~~~
 
 A map walk runs ahead of the record. It reads the map in the cycles that the bin lookup leaves free and
-pushes the tone index of every kept entry, in arrival order, into a short FIFO, so the pairs come out in
-slot order. For each slot the gather reads the four banks in one cycle in which no bank has an update to
-read or write. The rotation by channel puts the four waves of a slot in four different banks.
+pushes the tone index of every kept entry, in arrival order, into a FIFO of four pairs, so the pairs
+come out in slot order. For each slot the gather reads the four banks in one cycle in which no bank has
+an update to read or write. The rotation by channel puts the four waves of a slot in four different
+banks.
 
 The gather first takes the reference slot's a1 wave through CORDIC vectoring to find the reference phase.
 For each slot it then scales the sums by the shift in the SCALE register, rotates every wave by minus *k*
@@ -256,17 +257,20 @@ phasor has an error of at most 1.3 LSB over all angles and needs no gain correct
 starts from 2\ :sup:`18` divided by its gain. The rotation takes three real multiplies on one multiplier
 per wave, and the correction computes the two outputs of a port on two multipliers. A slot starts at most
 every 12 cycles, with its four waves scaled three cycles apart, and only when the result FIFO has room
-for all four. The gather keeps the raw sums of three slots in hand (four at queue depths above 4),
-because the banks' busy stretches grow with the queue depth. The result port needs 16 cycles per slot, so
-the gather has a quarter of its time in hand.
+for all four. The result port needs 16 cycles per slot, so the gather has a quarter of its time in hand.
+The gather keeps the raw sums of three slots (four at queue depths above 4). Above depth 4 it also takes
+pairs from the walk ahead into a queue of its own, ``QUEUE_DEPTH`` - 4 pairs deep, and it sends a
+record's header only once that queue and all its raw entries are full. `Gather lead`_ derives these
+sizes.
 
 Result port
 ~~~~~~~~~~~
 
 The result FIFO holds 16 words, four slots, and feeds the DDR output registers. A record only begins
-when its first 12 words are waiting, so the gather stays ahead for the whole record. One wave goes out
-per ``out_clk`` cycle, real part on the rising edge and imaginary part on the falling edge, and the data
-change on ``core_clk`` edges midway between ``out_clk`` edges. A record is one header word, 512 waves in
+when its first 12 words are waiting, which together with the gather's header rule keeps the gather
+ahead for the whole record (see `Gather lead`_). One wave goes out per ``out_clk`` cycle, real part on
+the rising edge and imaginary part on the falling edge, and the data change on ``core_clk`` edges midway
+between ``out_clk`` edges. A record is one header word, 512 waves in
 slot-major order (slot 0 to 127, each a1, b1, a2, b2) and one status word, and ``res_valid`` is high
 for all 514 words. The status word comes last so that it covers the whole gather, including a term write
 late in the record. The output registers and the divider register sit in one column at the east pads
@@ -309,10 +313,16 @@ A frame is 256 samples at 100 MS/s, 2.56 us, or 2,560 / 7.5 = 341.3 core cycles.
 bins per core cycle. The shortest interval of 8 frames lasts 20.48 us, or 2,730.7 cycles. A record is
 514 words of one ``out_clk`` cycle each, 514 x 4 = 2,056 core cycles (15.4 us). The gather of interval
 *n* runs while interval *n* + 1 accumulates into the other buffer, so it must finish within one interval.
-From the hand-over of the buffer to the header at the pins takes about 60 to 100
-cycles (reference read, scaling, nine CORDIC cycles and the prefill of 12 words), so at the shortest
-interval the record ends within about 2,160 cycles of the last bin and leaves about 570 cycles of margin
-(21%).
+
+The header follows the capture of the interval's last sample, the one whose pop releases the last bin,
+after the lane FIFO, the bin pipeline, the updates still queued, the reference read and vectoring and
+the prefill. The reference read and the first slots wait for free bank cycles and for the first pairs
+of the walk, so the time depends on the map, and above depth 4 also on the gather's header rule (see
+`Gather lead`_). In simulations of the top with maps at the limit of the rule (the pattern of the
+longest runs at many rotations, and random legal maps) and random lane phases, the rising ``out_clk``
+edge of the header came 115 to 134 core cycles after that capture at depth 2, 116 to 159 at depth 4 and
+115 to 231 at depth 8. At the shortest interval a record therefore ends at most 2,287 cycles after the
+last sample, 444 cycles (16%) before the interval is over at depth 8 and 541 cycles (20%) at depth 2.
 
 .. list-table::
    :header-rows: 1
@@ -519,13 +529,123 @@ After the run, the stored entries drain at two in four cycles, at most ``QUEUE_D
 2 x (``QUEUE_DEPTH`` + 1) cycles. The *r* = 3 x ``QUEUE_DEPTH`` dropped positions that follow last 4 x
 ``QUEUE_DEPTH`` cycles, so every queue is empty before the next run starts.
 
-The second half of the rule, *r* dropped positions after a run of *r*, is there for the gather. The banks
-are busy without a free cycle for at most about 2\ *r* cycles (*r* updates of two port cycles each), and
-the *r* dropped positions that follow leave about 2\ *r* / 3 free cycles. At depth 2 the longest busy
-stretch is 12 cycles, at depth 4 it is 24 cycles and at depth 8 it is 48 cycles. The result port takes
-one slot every 16 cycles, and a record starts with 12 words (three slots, 48 cycles of output) waiting.
-The FIFO therefore bridges the longest stretch even at depth 8, and the free cycles that follow refill it
-at one slot per 12 cycles.
+The second half of the rule, *r* dropped positions after a run of *r*, is there for the gather (see
+`Gather lead`_).
+
+Gather lead
+~~~~~~~~~~~
+
+The result port takes one slot every 16 cycles, and the gather has to stay ahead of it although two
+things can hold it up:
+
+- The banks. During a run of *r* kept positions they are busy without a free cycle for about 2\ *r*
+  cycles (*r* updates of two port cycles each), and the gather reads a slot only in a free cycle. At
+  the limit of the rule this busy stretch *B* lasts 6 x ``QUEUE_DEPTH`` cycles, one more with a late
+  pop (49 at depth 8).
+- The map walk. The lookups take three map cycles in four, so the walk needs about 4(*r* + 1) cycles to
+  read past *r* dropped positions to the next kept one, and it finds no pair meanwhile. At the limit of
+  the rule this crossing *C* lasts 12 x ``QUEUE_DEPTH`` + 5 cycles (101 at depth 8).
+
+A crossing can end just as a busy stretch begins. The slot read in the next free cycle reaches the
+result FIFO 28 cycles later (3 cycles to the data, 25 through scaling, rotation and correction). For
+*C* + *B* + 28 cycles the port therefore lives on what the gather held when the crossing began, and
+every slot held is worth 16 cycles of output. The gather holds three kinds of work:
+
+- Up to 16 words in the result FIFO or on their way to it, four slots, since a slot starts only when
+  the FIFO has room for all of its waves.
+- The raw sums of *R* slots, three up to depth 4 and four above. At the limit the banks are free for
+  about *B* / 3 cycles after each busy stretch, and in them the gather has to read the slots that the
+  port sends in *B* + *B* / 3 cycles, about four at depth 8.
+- The pairs waiting to be read, four in the walk's FIFO and, above depth 4, *P* = ``QUEUE_DEPTH`` - 4
+  in the gather's own queue.
+
+The walk only moves on when the gather takes a pair, which in a running record happens in the first
+free cycle after a busy stretch. A crossing can therefore begin with ceil(*B* / 16) slots of raw sums
+used up by that stretch, and the lead in a running record is 16 (4 + *R* + 4 + *P* - ceil(*B* / 16))
+cycles.
+
+At the start of a record the gather holds less. The port begins when 12 words are waiting, and the walk
+may begin a crossing right after the pair of the third slot. Up to depth 4 the time that the first
+slots take covers this. The third slot starts at least 30 cycles after its pair is stored (its phasor
+needs 14 cycles, the slots start 12 cycles apart, and pairs come at most one in four cycles), its third
+wave is in the FIFO 32 cycles after that, and word 13 leaves 52 cycles after the port starts, 114 cycles
+after that pair in all. Above depth 4, *C* + *B* + 28 is longer than that, so the gather holds the
+header until its pair queue and all its raw entries are full. The port then starts no sooner than
+about 60 cycles after the header, with *R* + *P* slots in hand, a lead of 60 + 16 (*R* + *P*) cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 16 8 8 17 17
+
+   * - ``QUEUE_DEPTH``
+     - *B*
+     - *C*
+     - *C* + *B* + 28
+     - *R*
+     - *P*
+     - Lead in a record
+     - Lead at the start
+   * - 2
+     - 13
+     - 29
+     - 70
+     - 3
+     - 0
+     - 160
+     - 114
+   * - 3
+     - 19
+     - 41
+     - 88
+     - 3
+     - 0
+     - 144
+     - 114
+   * - 4
+     - 25
+     - 53
+     - 106
+     - 3
+     - 0
+     - 144
+     - 114
+   * - 5
+     - 31
+     - 65
+     - 124
+     - 4
+     - 1
+     - 176
+     - 140
+   * - 6
+     - 37
+     - 77
+     - 142
+     - 4
+     - 2
+     - 176
+     - 156
+   * - 7
+     - 43
+     - 89
+     - 160
+     - 4
+     - 3
+     - 192
+     - 172
+   * - 8
+     - 49
+     - 101
+     - 178
+     - 4
+     - 4
+     - 192
+     - 188
+
+Every lead exceeds the longest hold-up, by 8 cycles at the least (depth 4, at the start of a record). An
+SPI map access that goes ahead of the walk delays a crossing by four cycles. A map item takes at least
+192 core cycles on SPI, so a crossing meets at most one, and the smallest margin covers it. At depth 2,
+which the chip uses, the gather has neither the queue nor the header rule.
 
 Lane FIFO depth
 ~~~~~~~~~~~~~~~
