@@ -1739,6 +1739,335 @@ module alwar_rx_tb;
     expect_status(32'd0, 32'h007F_FFFF, "long run end");
   endtask
 
+  // Queue depth of the build, which sets the map rule. The bench cannot read the parameter, so
+  // the build that changes it passes it here.
+  function automatic int build_depth();
+    int depth;
+    if (!$value$plusargs("queue_depth=%d", depth))
+      depth = 2;
+    return depth;
+  endfunction
+
+  // empty word slots inside records, from the first record of the run on
+  int    gap_slots = 0;
+  int    gap_records = 0;
+  int    records_watched = 0;
+  string gap_words = "";
+  int    gap_words_listed = 0;
+  int    gap_word_last = -1;
+
+  task automatic watch_gaps();
+    bit in_record;
+    bit gapped;
+    in_record = 1'b0;
+    gapped = 1'b0;
+    forever begin
+      @(posedge out_clk);
+      if (receiver.count != 0) begin
+        in_record = 1'b1;
+        if (res_valid !== 1'b1) begin
+          if (!gapped)
+            gap_records = gap_records + 1;
+          gapped = 1'b1;
+          gap_slots = gap_slots + 1;
+          if (gap_words_listed < 8 && receiver.count != gap_word_last) begin
+            gap_words = {gap_words, $sformatf(" %0d", receiver.count)};
+            gap_words_listed = gap_words_listed + 1;
+          end
+          gap_word_last = receiver.count;
+        end
+      end else if (in_record) begin
+        in_record = 1'b0;
+        gapped = 1'b0;
+        records_watched = records_watched + 1;
+      end
+    end
+  endtask
+
+  // runs in arrival order, counted from a run's first position so that none is cut at the frame boundary
+  function automatic bit map_obeys_rule(input int depth);
+    int first;
+    int index;
+    first = -1;
+    for (int j = 0; j < 256 && first < 0; j++)
+      if (map_entries[reverse8(j)][15] && !map_entries[reverse8((j + 255) % 256)][15])
+        first = j;
+    if (kept_total != 128 || first < 0)
+      return 1'b0;
+    index = 0;
+    while (index < 256) begin
+      int run;
+      int gap;
+      run = 0;
+      gap = 0;
+      while (index < 256 && map_entries[reverse8((first + index) % 256)][15]) begin
+        run = run + 1;
+        index = index + 1;
+      end
+      while (index < 256 && !map_entries[reverse8((first + index) % 256)][15]) begin
+        gap = gap + 1;
+        index = index + 1;
+      end
+      if (run > 3 * depth || gap < run)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The lanes are held in reset while their clocks stop and start again at the new phases
+  // against core_clk, so no FIFO overflows and no stall is flagged.
+  task automatic rephase_lanes(input real phases [4]);
+    int  order [4];
+    real elapsed;
+    set_lanes(4'hF, 4'hF);
+    for (int c = 0; c < 4; c++)
+      lane_stop(c);
+    #200ns;
+
+    // lanes in the order of their phases
+    for (int c = 0; c < 4; c++)
+      order[c] = c;
+    for (int i = 0; i < 3; i++)
+      for (int j = i + 1; j < 4; j++)
+        if (phases[order[j]] < phases[order[i]]) begin
+          int swap;
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+    @(posedge core_clk);
+    elapsed = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      #((phases[order[i]] - elapsed) * 1ns);
+      elapsed = phases[order[i]];
+      lane_start(order[i], 0.0);
+    end
+
+    #20ns;
+    set_lanes(4'hF, 4'h0);
+    #5us;
+  endtask
+
+  function automatic void random_phases(output real phases [4]);
+    for (int c = 0; c < 4; c++)
+      phases[c] = $urandom_range(0, 9999) / 1000.0;
+  endfunction
+
+  // One limit map at one set of lane phases: a raw record, two rotated ones and those still on their
+  // way after the stop, all exact. Returns whether every record came in 2,056 cycles without an
+  // empty slot and STATUS bit 22 stayed clear.
+  task automatic limit_case(input string name, input real phases [4], input int depth, output bit back_to_back);
+    logic [31:0] value;
+    int          slots_before;
+    int          records_before;
+    int          first_record;
+    int          records;
+    bit          stopped;
+    string       detail;
+    rephase_lanes(phases);
+    load_map({BENCH_CASES, name});
+    if (!map_obeys_rule(depth))
+      fail($sformatf("%s breaks the map rule at queue depth %0d", name, depth));
+    slots_before = gap_slots;
+    records_before = gap_records;
+    first_record = records_watched;
+    gap_words = "";
+    gap_words_listed = 0;
+    gap_word_last = -1;
+    record_cycles_worst = 0;
+    set_control(CONTROL_RAW);
+    clear_status();
+    start_acquisition();
+
+    records = 0;
+    stopped = 1'b0;
+    while (!stopped || receiver.word_queue.size() >= RECORD_WORDS) begin
+      if (records == 3 && !stopped) begin
+        stop_acquisition();
+        wait_quiet(40);
+        stopped = 1'b1;
+        continue;
+      end
+      next_record(records == 0 ? 80 : 40);
+      check_record(records == 0 ? FIND : KNOWN, 4'hF, 8'd0, 8'd0, 1'b0);
+      if (records == 0)
+        set_control(CONTROL_BYPASS_CORRECTION);
+      records = records + 1;
+    end
+
+    reg_read(REG_STATUS, value);
+    if ((value & 32'h007F_FFFF & ~(32'd1 << STATUS_RESULT_UNDERFLOW)) !== 32'd0)
+      fail($sformatf("%s: STATUS reads %h", name, value));
+    clear_status();
+    back_to_back = gap_slots == slots_before && !value[STATUS_RESULT_UNDERFLOW] && record_cycles_worst == 2056;
+    detail = $sformatf("%0d records exact, worst %0d cycles, %0d empty word slots in %0d records",
+                       records_watched - first_record, record_cycles_worst, gap_slots - slots_before,
+                       gap_records - records_before);
+    if (gap_slots != slots_before)
+      detail = {detail, " before words", gap_words};
+    if (value[STATUS_RESULT_UNDERFLOW])
+      detail = {detail, ", STATUS bit 22 set"};
+    $display("%s, lane phases %0.3f %0.3f %0.3f %0.3f ns: %s", name, phases[0], phases[1], phases[2], phases[3], detail);
+  endtask
+
+  // Maps at the limit of the map rule for the build's queue depth. Every map runs at its own
+  // lane phases, the first one also at two more.
+  task automatic run_map_limit();
+    string names [$];
+    real   phases [4];
+    int    depth;
+    int    run;
+    int    failed;
+    bit    back_to_back;
+    depth = build_depth();
+    if (depth != 2 && depth != 4 && depth != 8)
+      fail($sformatf("no limit maps for queue depth %0d", depth));
+    run = 3 * depth;
+    names.push_back($sformatf("limit%0d_start.hex", depth));
+    names.push_back($sformatf("limit%0d_start.hex", depth));
+    names.push_back($sformatf("limit%0d_start.hex", depth));
+    names.push_back($sformatf("limit%0d_end.hex", depth));
+    names.push_back($sformatf("limit%0d_across1.hex", depth));
+    names.push_back($sformatf("limit%0d_across%0d.hex", depth, run / 2));
+    names.push_back($sformatf("limit%0d_across%0d.hex", depth, run - 1));
+    for (int n = 1; n <= 4; n++)
+      names.push_back($sformatf("limit%0d_random%0d.hex", depth, n));
+
+    power_up();
+    configure(8, 3, 72, CONTROL_RAW, 4'hF);
+    fork
+      watch_gaps();
+    join_none
+    failed = 0;
+    foreach (names[i]) begin
+      if (i == 0)
+        phases = '{0.0, 0.0, 0.0, 0.0};
+      else
+        random_phases(phases);
+      limit_case(names[i], phases, depth, back_to_back);
+      if (!back_to_back)
+        failed = failed + 1;
+    end
+    if (failed != 0)
+      fail($sformatf("%0d of %0d limit map cases at queue depth %0d sent records with empty word slots", failed,
+                     names.size(), depth));
+  endtask
+
+  // Lane resets right after starts
+  localparam int LANES_WRITE_BITS = 56;
+
+  int reference_offsets [0:3];
+  int moved_worst;
+
+  function automatic void keep_reference();
+    for (int c = 0; c < 4; c++)
+      reference_offsets[c] = offsets[c];
+  endfunction
+
+  // A trigger start lands lead SCLK periods before the last SCLK edge of the LANES write that
+  // resets the lane, so the reset follows the start by lead x 100 ns and a few cycles. The lane
+  // rejoins, and its offset to the others may move by one sample, theirs not at all. Lane -1
+  // starts without a reset and only takes the reference offsets.
+  task automatic reset_after_start(input int lane, input int lead);
+    logic [3:0]  others;
+    logic [3:0]  channels;
+    logic [31:0] value;
+    int          healthy;
+    int          moved;
+    int          records;
+    bit          rejoined;
+    bit          stopped;
+    others = lane < 0 ? 4'hF : 4'hF & ~(4'd1 << lane);
+    healthy = lane == 0 ? 1 : 0;
+    clear_status();
+    if (lane < 0) begin
+      pulse_trigger();
+    end else begin
+      fork
+        set_lanes(4'hF, others ^ 4'hF);
+        begin
+          repeat (LANES_WRITE_BITS - lead) @(posedge spi_sclk);
+          pulse_trigger();
+        end
+      join
+    end
+    acquisition_start();
+    if (lane >= 0)
+      set_lanes(4'hF, 4'd0);
+
+    records = 0;
+    rejoined = 1'b0;
+    stopped = 1'b0;
+    while (!stopped || receiver.word_queue.size() >= RECORD_WORDS) begin
+      if (rejoined && !stopped) begin
+        stop_acquisition();
+        wait_quiet(40);
+        stopped = 1'b1;
+        continue;
+      end
+      if (records == 6)
+        fail($sformatf("lane %0d reset after a start: no record with it within six", lane));
+      next_record(80);
+      channels = record[0][23:20];
+      if (channels !== 4'hF && (rejoined || channels !== others))
+        fail($sformatf("lane %0d reset after a start: record with channels %b", lane, channels));
+      check_record(rejoined ? KNOWN : FIND, channels, 8'd0, channels === 4'hF ? 8'd0 : 8'd1 << REC_CHANNEL_LOST,
+                   1'b0);
+      if (channels === 4'hF && !rejoined && lane >= 0) begin
+        for (int c = 0; c < 4; c++) begin
+          moved = (offsets[c] - offsets[healthy] - reference_offsets[c] + reference_offsets[healthy] + 512 + 128) % 256
+                  - 128;
+          if (c != lane && moved != 0)
+            fail($sformatf("lane %0d reset after a start: healthy lane %0d moved by %0d samples against lane %0d", lane,
+                           c, moved, healthy));
+          if (c == lane) begin
+            $display("lane %0d reset %0d SCLK periods after a trigger start: its offset to lane %0d moved by %0d samples",
+                     lane, lead, healthy, moved);
+            if (moved > moved_worst || -moved > moved_worst)
+              moved_worst = moved < 0 ? -moved : moved;
+          end
+        end
+      end
+      if (channels === 4'hF && !rejoined) begin
+        keep_reference();
+        rejoined = 1'b1;
+      end
+      records = records + 1;
+    end
+
+    // records without a1 also set rotation_skipped
+    reg_read(REG_STATUS, value);
+    if ((value & 32'h007F_FFFF & ~(32'd1 << STATUS_CHANNEL_LOST) & ~(32'(lane == 0) << STATUS_ROTATION_SKIPPED))
+        !== 32'd0)
+      fail($sformatf("lane %0d reset after a start: STATUS reads %h", lane, value));
+    clear_status();
+  endtask
+
+  // Two sets of lane phases, each with a reference start and then every lane reset after starts
+  // at two leads
+  task automatic run_start_reset();
+    real phases [4];
+    int  leads [4];
+    leads = '{0, 3, 20, 40};
+    moved_worst = 0;
+    power_up();
+    load_map({TOP_CASES, "map.hex"});
+    configure(8, 3, 72, CONTROL_RAW | CONTROL_TRIGGER_ENABLE, 4'hF);
+    for (int set = 0; set < 2; set++) begin
+      if (set == 0)
+        phases = '{0.0, 0.0, 0.0, 0.0};
+      else
+        phases = '{1.7, 8.2, 4.6, 6.9};
+      rephase_lanes(phases);
+      reset_after_start(-1, 0);
+      for (int c = 0; c < 4; c++)
+        for (int l = set; l < 4; l += 2)
+          reset_after_start(c, leads[l]);
+    end
+    if (moved_worst > 1)
+      fail($sformatf("a lane reset right after a start moved the lane by up to %0d samples", moved_worst));
+  endtask
+
   initial begin
     rst_n = 1'b1;
     trigger = 1'b0;
@@ -1768,6 +2097,8 @@ module alwar_rx_tb;
       "resets":   run_resets();
       "long":     run_long();
       "start_write": run_start_write();
+      "map_limit": run_map_limit();
+      "start_reset": run_start_reset();
       default:    fail({"unknown test ", test});
     endcase
     finish_run();

@@ -10,9 +10,16 @@ Top: topN.bins.hex holds every bin of lane N of tests/cases/top/ by bin index (l
 with its last run ending the frame. map_break.hex is the same limit map with the gap after
 its first run cut to one position, against the rule. map_late.hex keeps the second half of the
 arrival order, so every walk of the map starts with 128 dropped positions.
+
+limitD_*.hex are maps at the limit of the map rule for QUEUE_DEPTH D = 2, 4 and 8, runs of up to
+3 D kept positions, each followed by exactly as many dropped ones. start begins the frame with a
+full run and ends it with the shorter one, end closes the frame with a full run, acrossS puts S
+positions of the first run before the frame boundary, and randomN has runs of random lengths,
+mostly full, in random order and at a random rotation.
 """
 
 import os
+import random
 import sys
 
 import numpy as np
@@ -72,6 +79,12 @@ def top_tables():
     write_map("map_break.hex", broken_map(), arrival)
     write_map("map_late.hex", list(range(128, 256)), arrival)
     print("top tables and maps written for QUEUE_DEPTH %d" % QUEUE_DEPTH)
+    for depth in LIMIT_DEPTHS:
+        for name, kept in limit_maps(depth):
+            if not obeys_rule(kept, depth):
+                raise SystemExit("%s breaks the map rule at depth %d" % (name, depth))
+            write_map(name, kept, arrival, "// Map at the limit of the map rule for QUEUE_DEPTH %d\n" % depth)
+        print("limit maps written for QUEUE_DEPTH %d" % depth)
 
 
 def limit_runs():
@@ -109,7 +122,68 @@ def broken_map():
     return kept
 
 
-def write_map(name, kept, arrival):
+# depths with limit maps, and the number of random ones for each
+LIMIT_DEPTHS = (2, 4, 8)
+RANDOM_MAPS = 4
+
+
+def runs_to_kept(runs, rotation):
+    # each run followed by as many dropped positions, the first run starting at the rotation
+    kept = []
+    position = 0
+    for run in runs:
+        kept.extend((position + rotation + i) % model.FRAME for i in range(run))
+        position += 2 * run
+    if position != model.FRAME:
+        raise SystemExit("runs %s do not fill the frame" % runs)
+    return kept
+
+
+def obeys_rule(kept, depth):
+    kept = set(kept)
+    if len(kept) != 128:
+        return False
+    # walk from the first kept position after a dropped one, so no run is cut at the boundary
+    first = next(j for j in range(model.FRAME) if j in kept and (j - 1) % model.FRAME not in kept)
+    flags = [((first + i) % model.FRAME) in kept for i in range(model.FRAME)]
+    i = 0
+    while i < model.FRAME:
+        run = 0
+        while i < model.FRAME and flags[i]:
+            run += 1
+            i += 1
+        gap = 0
+        while i < model.FRAME and not flags[i]:
+            gap += 1
+            i += 1
+        if run > 3 * depth or gap < run:
+            return False
+    return True
+
+
+def limit_maps(depth):
+    full = 3 * depth
+    runs = [full] * (128 // full)
+    if 128 % full:
+        runs.append(128 % full)
+    ending = runs[:-2] + runs[-1:] + runs[-2:-1]
+    maps = [("limit%d_start.hex" % depth, runs_to_kept(runs, 0)),
+            ("limit%d_end.hex" % depth, runs_to_kept(ending, ending[-1]))]
+    for before in sorted({1, full // 2, full - 1}):
+        maps.append(("limit%d_across%d.hex" % (depth, before), runs_to_kept(runs, model.FRAME - before)))
+    generator = random.Random(1000 + depth)
+    for number in range(1, RANDOM_MAPS + 1):
+        lengths = []
+        while sum(lengths) < 128:
+            length = full if generator.random() < 0.6 else generator.randint(full // 2, full - 1)
+            lengths.append(min(length, 128 - sum(lengths)))
+        generator.shuffle(lengths)
+        maps.append(("limit%d_random%d.hex" % (depth, number),
+                     runs_to_kept(lengths, generator.randrange(model.FRAME))))
+    return maps
+
+
+def write_map(name, kept, arrival, note=""):
     if len(set(kept)) != 128 or max(kept) > 255:
         raise SystemExit("%s: %d kept positions" % (name, len(set(kept))))
     entries = [0] * model.FRAME
@@ -117,7 +191,7 @@ def write_map(name, kept, arrival):
         position = arrival[j]
         entries[position] = (1 << 15) | (((j * 37) % 128) << 8) | ((position * 57) % model.FRAME)
     with open(os.path.join(OUTPUT, name), "w") as handle:
-        handle.write(HEADER)
+        handle.write(HEADER + note)
         handle.writelines("%04x\n" % entry for entry in entries)
 
 
