@@ -26,6 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 -include scripts/views.mk
 include tests/formal/formal.mk
 include tests/formal/bank_add.mk
+include tests/depth/depth.mk
 
 # sign-off
 SO_OUT := build/signoff_runs
@@ -72,7 +73,7 @@ ci-early-alwar_rx: alwar_rx-synth
 	$(SIGNOFF) run signoff/alwar_rx.toml --early $(ALWAR_RX_SYNTH) --out $(SO_OUT)/alwar_rx.early
 
 # Run with -k, so that one failure doesn't hide the others.
-ci: ci-models ci-xcheck closing-selftest formal formal-bank-add ci-function-rx_channel ci-function-alwar_rx ci-flow ci-early-rx_channel ci-early-alwar_rx
+ci: ci-models ci-xcheck closing-selftest formal formal-bank-add ci-function-rx_channel ci-function-alwar_rx bench-depth ci-flow ci-early-rx_channel ci-early-alwar_rx
 
 # The whole flow at both levels, the full sign-off runs, the project's own reports and the
 # hand-off views. Takes hours. Every part runs to its end, so that one miss does not hide the

@@ -225,6 +225,28 @@ by as many dropped ones).
        Without a chip reset, the map is then completed and a new start gives exact records
      - start and map write in one cycle, map release after a stop
 
+The sign-off runs see only the chip's queue depth of 2, and the bench may not override a parameter.
+``make bench-depth`` (``tests/depth/depth.mk``, part of ``make ci``) therefore copies ``rtl/`` into
+``build/depth/N`` with only the default of ``QUEUE_DEPTH`` set to N, builds the bench against each copy
+with Verilator (``--timing`` as in sign-off, with the kit's cell and memory models) and gives every run
+``+queue_depth=N``, which is how the bench knows the map rule. Two runs serve it and are not in the
+sign-off list. ``map_limit`` loads the maps ``tests/cases/bench/limitN_*.hex`` at the limit of the
+rule for depth N, which ``tests/gen_bench_cases.py`` writes. They are full runs of 3N kept positions
+from the start of the frame and a shorter one to close it (at depth 8 five runs of 24 and one of 8),
+the same with a full run closing the frame, a run across the frame boundary with 1, 3N/2 or 3N - 1 of
+its positions before it, and four random maps with mostly full runs at random rotations. Every map has
+its own lane phases, and the first one is run at three sets. The bench checks each map against the
+rule, and then a raw record and the rotated ones after it must be exact, each in 2,056 cycles without
+an empty word slot, with STATUS bit 22 clear. The run prints the empty slots of every map and fails at
+its end if any map had one. ``start_reset`` resets each lane with a LANES write whose last SCLK edge
+comes 0, 3, 20 or 40 SCLK periods after a trigger start, at two sets of lane phases. The lane's offset
+to a healthy lane may then move by one sample, and the other lanes must keep theirs. Both runs are made
+at depths 2, 4 and 8, ``workload`` and ``phases`` at 4 and 8, and ``lanes`` and ``long`` at 8.
+``DEPTH_RTL`` points the copies at another RTL folder, ``DEPTH_THREADS`` sets Verilator's threads and
+``DEPTH_JOBS`` the number of depths built side by side, which is three in CI. On a shared machine with
+one depth at a time, each build took 7.4 to 9.0 minutes and the runs 35 s at depth 2, 69 s at depth 4
+and 82 s at depth 8.
+
 How to run
 ----------
 
