@@ -233,8 +233,10 @@ with Verilator (``--timing`` as in sign-off, with the kit's cell and memory mode
 sign-off list. ``map_limit`` loads the maps ``tests/cases/bench/limitN_*.hex`` at the limit of the
 rule for depth N, which ``tests/gen_bench_cases.py`` writes. They are full runs of 3N kept positions
 from the start of the frame and a shorter one to close it (at depth 8 five runs of 24 and one of 8),
-the same with a full run closing the frame, a run across the frame boundary with 1, 3N/2 or 3N - 1 of
-its positions before it, and four random maps with mostly full runs at random rotations. Every map has
+the same with a full run closing the frame, a run across the frame boundary with 1, 3N/2, 3N - 3 or
+3N - 1 of its positions before it, and four random maps with mostly full runs at random rotations.
+With 3N - 3 positions before the boundary the walk of a record finds three pairs, which fill exactly
+the 12 words that the result port waits for, and then reads 3N dropped positions. Every map has
 its own lane phases, and the first one is run at three sets. The bench checks each map against the
 rule, and then a raw record and the rotated ones after it must be exact, each in 2,056 cycles without
 an empty word slot, with STATUS bit 22 clear. The run prints the empty slots of every map and fails at
@@ -244,8 +246,8 @@ to a healthy lane may then move by one sample, and the other lanes must keep the
 at depths 2, 4 and 8, ``workload`` and ``phases`` at 4 and 8, and ``lanes`` and ``long`` at 8.
 ``DEPTH_RTL`` points the copies at another RTL folder, ``DEPTH_THREADS`` sets Verilator's threads and
 ``DEPTH_JOBS`` the number of depths built side by side, which is three in CI. On a shared machine with
-one depth at a time, each build took 7.4 to 9.0 minutes and the runs 35 s at depth 2, 69 s at depth 4
-and 82 s at depth 8.
+one depth at a time, each build took 8.7 to 9.7 minutes and the runs 49 s at depth 2, 63 s at depth 4
+and 69 s at depth 8.
 
 How to run
 ----------

@@ -1929,6 +1929,8 @@ module alwar_rx_tb;
     names.push_back($sformatf("limit%0d_end.hex", depth));
     names.push_back($sformatf("limit%0d_across1.hex", depth));
     names.push_back($sformatf("limit%0d_across%0d.hex", depth, run / 2));
+    if (run - 3 != run / 2)
+      names.push_back($sformatf("limit%0d_across%0d.hex", depth, run - 3));
     names.push_back($sformatf("limit%0d_across%0d.hex", depth, run - 1));
     for (int n = 1; n <= 4; n++)
       names.push_back($sformatf("limit%0d_random%0d.hex", depth, n));

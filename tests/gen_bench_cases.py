@@ -14,8 +14,8 @@ arrival order, so every walk of the map starts with 128 dropped positions.
 limitD_*.hex are maps at the limit of the map rule for QUEUE_DEPTH D = 2, 4 and 8, runs of up to
 3 D kept positions, each followed by exactly as many dropped ones. start begins the frame with a
 full run and ends it with the shorter one, end closes the frame with a full run, acrossS puts S
-positions of the first run before the frame boundary, and randomN has runs of random lengths,
-mostly full, in random order and at a random rotation.
+positions of the first run before the frame boundary (S = 1, 3 D / 2, 3 D - 3 and 3 D - 1), and
+randomN has runs of random lengths, mostly full, in random order and at a random rotation.
 """
 
 import os
@@ -169,7 +169,9 @@ def limit_maps(depth):
     ending = runs[:-2] + runs[-1:] + runs[-2:-1]
     maps = [("limit%d_start.hex" % depth, runs_to_kept(runs, 0)),
             ("limit%d_end.hex" % depth, runs_to_kept(ending, ending[-1]))]
-    for before in sorted({1, full // 2, full - 1}):
+    # With 3 D - 3 positions before the boundary the walk finds three pairs, which fill exactly
+    # the 12 words the result port waits for, and then reads 3 D dropped positions.
+    for before in sorted({1, full // 2, full - 3, full - 1}):
         maps.append(("limit%d_across%d.hex" % (depth, before), runs_to_kept(runs, model.FRAME - before)))
     generator = random.Random(1000 + depth)
     for number in range(1, RANDOM_MAPS + 1):
