@@ -200,8 +200,8 @@ finds an empty FIFO. A lane joins at its first ``lane_ready`` after its reset.
 A member whose first ``lane_ready`` came more than 64 cycles ago is settled. A lane that joins while
 another member is settled holds a backlog, because its FIFO fills before its read side leaves reset. In
 the 64 cycles after its first ``lane_ready`` the top therefore also pops that lane alone in every cycle
-without a group pop in which it holds more credits than the fewest held by a settled member and has done
-so in each of the three cycles before, none of them a cycle of its own catch-up pop. The lane gets no
+without a group pop if in each of the four cycles before it held more credits than the fewest held by a
+settled member, none of those four being a cycle of its own catch-up pop. The lane gets no
 ``frame_restart`` in these 64 cycles. Lanes that join within 64 cycles of each other while no member is
 settled, as at bring-up, are only popped as a group.
 

@@ -3,7 +3,8 @@
 // joined, enabled lane in the same cycle, and only when each of them holds a credit, so
 // no FIFO is ever popped empty. A lane that joins while another member has settled (been in
 // the group for 64 cycles) brings a backlog, so while it settles we also pop it alone whenever
-// it has led the settled ones for four cycles. We count the pops from the restart pop to know
+// it has led the settled ones in each of the four cycles before. The lead is compared in one
+// cycle and registered, so the comparison and the credit update are in different cycles. We count the pops from the restart pop to know
 // where each interval starts, which is where a rejoining lane gets its own frame_restart.
 module lane_pop_control (
   input  logic        clk,
@@ -34,6 +35,8 @@ module lane_pop_control (
   logic [5:0]  settle_count [4];
   logic [3:0]  catching;
   logic [1:0]  ahead_count [4];
+  logic [3:0]  ahead_q;
+  logic [3:0]  catch_pop_q;
   logic        first_pop;
   logic [3:0]  overflow_seen;
   logic [7:0]  restart_age;
@@ -96,11 +99,17 @@ module lane_pop_control (
   end
 
   // A lane that arrives a little before the others leads the fewest by one credit for up to three
-  // cycles, so only a lead that has lasted four cycles is a backlog.
+  // cycles, so only a lead that has lasted four cycles is a backlog. ahead_q holds the previous
+  // cycle's lead, so a catch-up pop needs a lead in each of the four cycles before it. A pop takes
+  // effect on the credit one cycle later, so the lead of the cycle of a catch-up pop and of the one
+  // after it are not counted.
+  // A catch-up pop never finds the FIFO empty: the lead in the cycle before means the lane then
+  // held at least one credit more than a settled member. A catch-up pop in that cycle restarts the
+  // count, and a group pop in it needed a credit at every settled member, so the lane held two.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       ahead[lane] = credit[lane] > fewest;
-      catch_pop[lane] = ~pop & catch_up[lane] & member[lane] & ahead[lane] & (ahead_count[lane] == 2'd3);
+      catch_pop[lane] = ~pop & catch_up[lane] & member[lane] & ahead_q[lane] & (ahead_count[lane] == 2'd3);
     end
   end
 
@@ -108,9 +117,13 @@ module lane_pop_control (
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++)
         ahead_count[lane] <= 2'd0;
+      ahead_q <= 4'd0;
+      catch_pop_q <= 4'd0;
     end else begin
+      ahead_q <= ahead;
+      catch_pop_q <= catch_pop;
       for (int lane = 0; lane < 4; lane++) begin
-        if (~catch_up[lane] | ~ahead[lane] | catch_pop[lane])
+        if (~catch_up[lane] | ~ahead_q[lane] | catch_pop[lane] | catch_pop_q[lane])
           ahead_count[lane] <= 2'd0;
         else if (ahead_count[lane] != 2'd3)
           ahead_count[lane] <= ahead_count[lane] + 2'd1;
