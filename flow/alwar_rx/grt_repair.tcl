@@ -50,8 +50,10 @@ proc ::alwar_grt_step {name body} {
 # The setup repair keeps 0.1 ns in hand against what the global route still leaves out (coupling
 # and the detailed route's own detours); on rel-10's database it ended at +0.041 ns with that
 # margin and at -0.018 ns without.
+# No buffer is removed inside an incremental global route: the router merges the two nets' routes
+# then, and on rel-11's top that stopped the global-route stage with GRT-0013.
 ::alwar_grt_step setup {
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
 }
 ::alwar_grt_step hold {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \

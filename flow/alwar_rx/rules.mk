@@ -83,11 +83,14 @@ $(ALWAR_RX_LOGS)/4_2_shift_hold.log: $(ALWAR_RX_RESULTS)/4_1_cts.odb
 # The detailed route's session first repairs with global-route parasitics (grt_repair.tcl). These
 # settings are given here rather than in config.mk, which the floorplan stage reads, so that only
 # the route stage is redone.
+# The global-route stage's repair_timing removes no buffers (SKIP_BUFFER_REMOVAL): on rel-11's top
+# it stopped after removing ten, with GRT-0013 ("Net ... is not present in FastRouteCore
+# structures when trying to merge with net ...").
 alwar_rx-route: alwar_rx-cts
 	$(ALWAR_RX_STAGED) route $(ALWAR_RX_RESULTS) flow/alwar_rx/clock_preroute.tcl flow/alwar_rx/drt_antenna.tcl \
 	  flow/alwar_rx/grt_repair.tcl -- \
 	  $(ALWAR_RX_ORFS) route SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/alwar_rx/drt_antenna.tcl \
-	    PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/alwar_rx/grt_repair.tcl
+	    PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/alwar_rx/grt_repair.tcl SKIP_BUFFER_REMOVAL=1
 
 # The chip GDS adds the seal ring, Activ and GatPoly fill (chip_gds.py), Metal1 to Metal5 fill
 # (metal_fill.py) and the kit's TopMetal fill to the flow's merged GDS.
