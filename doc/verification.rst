@@ -727,6 +727,7 @@ Continuous integration
 - the closing rounds' test of a sign-off timing run on its cases (``make closing-selftest``);
 - the partition's formal proofs (``make formal``, seven cases, about 21 s);
 - ``signoff run --only lock,design,bench,coverage,mutants`` on both levels;
+- the top bench at queue depths 2, 4 and 8 (``make bench-depth``, three depths side by side);
 - the partition's flow through placement with its checks for unconstrained endpoints, unmatched
   constraints, illegal macros and unconnected supplies, and the floorplan and scan check
   (``scripts/check_floorplan.tcl``) with its six bad cases in ``tests/cases/floorplan``;

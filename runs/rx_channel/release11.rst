@@ -47,9 +47,10 @@ with an error: the synthesized netlist ``1_2_yosys.v`` was missing, because the 
 synthesis had deleted it. Synthesis was run again alone (``make rx_channel-synth``, the same RTL,
 33,956 cells), and ``--only size,equiv,gatesim`` then passed all three (equiv 6 of 6, gatesim 20 of
 20). A second full run on the restored folder (``-j 12 --record``, own output folder, from 11:49)
-had passed 27 checks by 12:12, size, equiv, gatesim and mutants among them, with only drc still
-running; drc had passed on the same GDS in the first run. That run's verdict was not seen before this
-record was written.
+ended with **SIGNOFF PASS, 28 checks passed** once its drc had passed (1,994 s). A third full run
+(``-j 4 --record``, into ``build/signoff_runs/rx_channel``, where the top's levels check reads it,
+13:51 to 14:32, checkout at 4b96378, whose partition sources, settings and scripts are those of
+the layout) gave the same verdict and figures.
 
 .. code-block:: text
 
@@ -67,6 +68,16 @@ record was written.
    PASS  equiv        6 of 6 items passed, 42 s
    PASS  gatesim      20 of 20 items passed, 120 s
    figures: synth_cells=33956
+
+   (third full run)
+   PASS  slack        42 of 42 items passed, 251 s
+   PASS  electrical   19 of 19 items passed, 248 s
+   PASS  lvs          10 of 10 items passed, 770 s
+   PASS  gatesim      20 of 20 items passed, 2429 s
+   PASS  drc          3 of 3 items passed, 2552 s
+   PASS  mutants      3 of 3 items passed, 2604 s
+   figures: synth_cells=33956 ... power_mw=54.821 period_ns=7.5 setup_slack_ns=0.17957 hold_slack_ns=0.005202 ...
+   SIGNOFF PASS rx_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 Against rel-10 (commit dbf282c): setup +0.180 ns (rel-10 +0.292 ns), hold +0.005 ns at fast
 (+0.031 ns), 54.821 mW (54.761 mW), cell area 548,260 um2 (544,350 um2).
