@@ -127,6 +127,13 @@ modes = ["func"]
 reason = "synchronized chip reset into the lane clocks, synchronized again inside each partition (u_capture_reset_sync)"
 
 [[crossing]]
+scheme = "other"
+from = ["adc_data*"]
+to = ["u_chan*.adc_data"]
+modes = ["shift"]
+reason = "capture cycle of scan test: the lane capture flops run on core_clk through each partition's scan clock mux, while the partition's functional timing view hangs them on adc_clk, whose pins the shift constraints give core_clk's waveform; the path is timed against the tester's lane data window of 8.0 to 30.0 ns, and it is live since scan_en is free in shift mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["trigger"]
 modes = ["func", "shift"]
