@@ -2161,6 +2161,8 @@ module alwar_rx_tb;
     stop_acquisition();
     drain(KNOWN, all);
     expect_no_status("restart_tags run end");
+  endtask
+
   // Queue depth of the build, which sets the map rule. The bench cannot read the parameter, so
   // the build that changes it passes it here.
   function automatic int build_depth();
