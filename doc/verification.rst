@@ -250,14 +250,17 @@ by as many dropped ones).
        Without a chip reset, the map is then completed and a new start gives exact records
      - start and map write in one cycle, map release after a stop
    * - ``rejoin``
-     - One lane reset alone while running, by one SPI frame that sets its LANES reset bit and the next
-       that clears it, with all four lanes at 0 ns (lanes 1 and 0 in mid-interval), all at 5 ns (lane 0
-       in mid-interval, lane 2 right after a start while running) and at 0, 2.6, 5.1 and 7.7 ns (lane 3
-       in mid-interval, lane 1 right after a start). The phases are changed with every lane held in
-       reset. Each raw record is searched for its offsets. The record that lost the lane must carry
-       channel_lost, and in the first record with the lane back its offset to a lane that was not reset
-       may have moved by one sample at most, while the other lanes keep theirs
-     - R8, lane reset
+     - Lanes reset alone while running, each by one SPI frame that sets its LANES reset bit and the
+       next that clears it, started in a chosen core cycle of the 30 ns beat (below). With all four
+       lanes at 0 ns, eight rounds reset two lanes each in mid-interval, one after the other, so that
+       every lane is reset once in each of the four core cycles of the beat. With all lanes at 5 ns,
+       lane 0 is reset in mid-interval and lane 2 right after a start while running, and with the lanes
+       at 0, 2.6, 5.1 and 7.7 ns, lane 3 in mid-interval and lane 1 right after a start. The phases are
+       changed with every lane held in reset. Each raw record is searched for its offsets, and a record
+       that lost a lane must carry channel_lost. In the first record with a lane back, its offset to a
+       lane that was not reset may have moved by one sample at most, and it may be at most one sample
+       from where the last common release put it. The other lanes keep their offsets
+     - R8, lane reset, catch-up pops
    * - ``overflow``
      - Lane 0's clock stops in mid-interval, then again after it has rejoined, then lane 2's. 3 us after
        each stop the host sets the stopped lane's reset bit. STATUS must then show the stopped lane's
@@ -276,6 +279,25 @@ by as many dropped ones).
        case the first record of the new start must be exact with every lane, the offsets between the
        lanes must be those of the first acquisition (except after a lane reset), and STATUS must read 0
      - restart tags, R1
+
+The backlog that a lane brings back from a reset depends on where its release falls against the clocks.
+At the 7.5 ns core period the core and lane clocks line up again every 30 ns, a beat of four core cycles
+and three lane cycles. ``rejoin`` starts the frame that sets a lane's reset bit on the falling
+``core_clk`` edge that opens the chosen core cycle (0, 7.5, 15 or 22.5 ns after a multiple of 30 ns),
+and the frame that clears it follows at once. Both frames last 760 core cycles, so the last rising SCLK
+edge of each falls halfway between two rising ``core_clk`` edges. With equal lane phases, one of the four
+cycles brings the lane back two samples ahead of the others and the other three bring it back one
+sample ahead. With the spread phases it is never more than one. A backlog of one sample left in place is
+within what the interface allows, so only that one cycle shows whether the catch-up pops took the
+backlog. Which cycle it is depends on the phases and on the latency of the reset handshake, so every
+lane is reset in all four cycles at 0 ns rather than only in the one that shows it now. A probing copy
+of the RTL that counted the catch-up pops found the fourth cycle at 0 ns and the second at 5 ns.
+
+The bench also holds each rejoined lane to the place that the last common release gave it, and not only
+to its offset before the reset. A lane whose backlog was left in place at an earlier reset is already a
+sample behind, and at the reset with the larger backlog it would move by only one sample more. The FIFO
+of a reset lane starts empty and the catch-up brings the lane back to the lanes that kept running, so
+the place it comes back to does not depend on where it was before.
 
 The sign-off runs see only the chip's queue depth of 2, and the bench may not override a parameter.
 ``make bench-depth`` (``tests/depth/depth.mk``, part of ``make ci``) therefore copies ``rtl/`` into

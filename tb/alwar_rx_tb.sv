@@ -1808,12 +1808,19 @@ module alwar_rx_tb;
     expect_status(32'd0, 32'h007F_FFFF, "long run end");
   endtask
 
-  // offset moves after a lane reset, against a lane that was not reset
-  task automatic check_offset_moves(input logic [3:0] present, input logic [3:0] rejoined, input string what);
+  // Each lane's offset against the others, in samples from where the last common release put it. A
+  // rejoined lane's FIFO starts empty and the catch-up pops bring it back to the lanes that kept
+  // running, so whatever it did before, it comes back within one sample of that place. Judged only by
+  // its move at each rejoin, a lane left a sample behind could slip a second one at its next rejoin.
+  int drift [0:3];
+
+  // offset moves after lane resets, against the first present lane of steady (lanes not reset)
+  task automatic check_offset_moves(input logic [3:0] present, input logic [3:0] rejoined, input logic [3:0] steady,
+                                    input string what);
     int reference;
     reference = -1;
     for (int c = 3; c >= 0; c--)
-      if (present[c] && !rejoined[c])
+      if (present[c] && steady[c])
         reference = c;
     if (reference < 0 || !deltas_known)
       fail($sformatf("%s: no offsets to compare with", what));
@@ -1824,53 +1831,73 @@ module alwar_rx_tb;
       moved = (offsets[c] - offsets[reference] - deltas[c] + deltas[reference] + 512 + 128) % 256 - 128;
       if (!rejoined[c] && moved != 0)
         fail($sformatf("%s: lane %0d moved by %0d samples against lane %0d", what, c, moved, reference));
-      if (rejoined[c] && (moved > 1 || moved < -1))
+      if (!rejoined[c])
+        continue;
+      drift[c] = drift[c] + moved;
+      $display("%s: lane %0d rejoined %0d samples from its offset to lane %0d, %0d from its place", what, c, moved,
+               reference, drift[c]);
+      if (moved > 1 || moved < -1)
         fail($sformatf("%s: lane %0d rejoined %0d samples from its offset to lane %0d", what, c, moved,
                        reference));
-      if (rejoined[c])
-        $display("%s: lane %0d rejoined %0d samples from its offset to lane %0d", what, c, moved, reference);
+      if (drift[c] > 1 || drift[c] < -1)
+        fail($sformatf("%s: lane %0d rejoined %0d samples from where the common release put it", what, c,
+                       drift[c]));
     end
     for (int c = 0; c < 4; c++)
       if (present[c])
         deltas[c] = (offsets[c] - offsets[reference] + deltas[reference] + 256) % 256;
   endtask
 
-  // one lane reset alone, in mid-interval or right after a start while running
-  task automatic reset_alone(input int lane, input bit after_start, input string what);
+  // core_clk at 7.5 ns and the lane clocks at 10 ns line up again every 30 ns
+  localparam real BEAT_NS = 30.0;
+
+  // Lanes reset one after another while running, each alone, in mid-interval or right after a start.
+  // The frame that sets a lane's reset bit starts in the given core cycle of the beat, and the frame
+  // that clears it follows at once, so the cycle fixes the lane clock edge that the release meets and
+  // with it the backlog that the lane brings. Raw records are searched anew until every lane is back.
+  task automatic reset_in_turn(input int lanes [$], input int cycles [$], input bit after_start, input string what);
     logic [3:0]  all;
     logic [3:0]  leaving;
+    logic [3:0]  gone;
+    logic [3:0]  previous;
+    logic [3:0]  channels;
     logic [31:0] flags;
-    bit          lost;
     bit          back;
     all = 4'hF;
-    leaving = 4'd1 << lane;
+    leaving = 4'd0;
+    foreach (lanes[i])
+      leaving[lanes[i]] = 1'b1;
     if (after_start)
       start_acquisition();
-    set_lanes(all, leaving);
-    set_lanes(all, 4'd0);
+    foreach (lanes[i]) begin
+      // Start on the falling core_clk edge that opens the core cycle. Both frames last 760 core cycles,
+      // so the last rising SCLK edge of each falls halfway between two rising core_clk edges.
+      #(BEAT_NS - ($realtime - BEAT_NS * $floor($realtime / BEAT_NS)) + cycles[i] * BEAT_NS / 4.0);
+      set_lanes(all, 4'd1 << lanes[i]);
+      set_lanes(all, 4'd0);
+    end
 
-    // raw records, each searched anew, until the lane is back
-    lost = 1'b0;
+    // A record must lose only reset lanes, and it carries channel_lost when it lost one that the record
+    // before it had.
+    previous = all;
+    gone = 4'd0;
     back = 1'b0;
-    for (int r = 0; r < 6 && !back; r++) begin
+    for (int r = 0; r < 8 && !back; r++) begin
       next_record(40);
-      if (record[0][23:20] === all) begin
-        check_record(FIND, all, 8'd0, 8'd0, 1'b0);
-        check_offset_moves(all, lost ? leaving : 4'd0, what);
-        back = lost;
-      end else if (record[0][23:20] === ~leaving) begin
-        check_record(FIND, ~leaving, lost ? 8'd0 : 8'd1 << REC_CHANNEL_LOST, 8'd0, 1'b0);
-        check_offset_moves(~leaving, 4'd0, what);
-        lost = 1'b1;
-      end else begin
-        fail($sformatf("%s: record with channels %b", what, record[0][23:20]));
-      end
+      channels = record[0][23:20];
+      if ((channels | leaving) !== all)
+        fail($sformatf("%s: record with channels %b", what, channels));
+      check_record(FIND, channels, (previous & ~channels) != 4'd0 ? 8'd1 << REC_CHANNEL_LOST : 8'd0, 8'd0, 1'b0);
+      check_offset_moves(channels, channels & ~previous, ~leaving, what);
+      gone = gone | ~channels;
+      previous = channels;
+      back = gone === leaving && channels === all;
     end
     if (!back)
-      fail($sformatf("%s: the lane did not rejoin within six records", what));
+      fail($sformatf("%s: the lanes did not rejoin within eight records", what));
 
     flags = 32'd1 << STATUS_CHANNEL_LOST;
-    if (lane == 0)
+    if (leaving[0])
       flags = flags | (32'd1 << STATUS_ROTATION_SKIPPED);
     expect_status(flags, 32'h007F_FFFF, what);
   endtask
@@ -1898,11 +1925,18 @@ module alwar_rx_tb;
   task automatic run_rejoin();
     logic [3:0] all;
     real        phases [3][4];
-    int         lanes [3][2];
+    int         pairs [8][2];
+    int         singles [2][2];
+    int         resets [4];
+    int         lanes [$];
+    int         cycles [$];
+    bit         after_start;
     string      what;
     all = 4'hF;
     phases = '{'{0.0, 0.0, 0.0, 0.0}, '{5.0, 5.0, 5.0, 5.0}, '{0.0, 2.6, 5.1, 7.7}};
-    lanes = '{'{1, 0}, '{0, 2}, '{3, 1}};
+    pairs = '{'{1, 0}, '{3, 2}, '{2, 0}, '{1, 3}, '{0, 1}, '{2, 3}, '{3, 1}, '{0, 2}};
+    singles = '{'{0, 2}, '{3, 1}};
+    resets = '{0, 0, 0, 0};
     power_up();
     load_map({TOP_CASES, "map.hex"});
     configure(8, 3, 72, CONTROL_RAW, all);
@@ -1923,13 +1957,32 @@ module alwar_rx_tb;
       check_record(FIND, all, 8'd0, 8'd0, 1'b0);
       check_spread("rejoin");
       check_deltas(all, 0, "rejoin");
-      for (int test = 0; test < 2; test++) begin
-        bit after_start;
-        after_start = setting > 0 && test == 1;
-        what = $sformatf("lane %0d reset %0s, lanes at %0.1f %0.1f %0.1f %0.1f ns", lanes[setting][test],
+      drift = '{0, 0, 0, 0};
+
+      // With the lanes at 0 ns every lane is reset in each core cycle of the beat once, two lanes a round.
+      // Only one of the four cycles brings a lane back two samples ahead, so that its offset shows
+      // whether the catch-up pops took the backlog, and which cycle that is depends on the phases.
+      for (int round = 0; round < (setting == 0 ? 8 : 2); round++) begin
+        lanes.delete();
+        if (setting == 0) begin
+          lanes.push_back(pairs[round][0]);
+          lanes.push_back(pairs[round][1]);
+        end else begin
+          lanes.push_back(singles[setting - 1][round]);
+        end
+        cycles.delete();
+        foreach (lanes[i]) begin
+          cycles.push_back((lanes[i] + resets[lanes[i]]) % 4);
+          resets[lanes[i]] = resets[lanes[i]] + 1;
+        end
+        after_start = setting > 0 && round == 1;
+        what = $sformatf("lane %0d (core cycle %0d)", lanes[0], cycles[0]);
+        if (lanes.size() > 1)
+          what = $sformatf("%s and lane %0d (core cycle %0d)", what, lanes[1], cycles[1]);
+        what = $sformatf("%s reset %0s, lanes at %0.1f %0.1f %0.1f %0.1f ns", what,
                          after_start ? "right after a start" : "in mid-interval", phases[setting][0],
                          phases[setting][1], phases[setting][2], phases[setting][3]);
-        reset_alone(lanes[setting][test], after_start, what);
+        reset_in_turn(lanes, cycles, after_start, what);
       end
     end
     stop_acquisition();
