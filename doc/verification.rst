@@ -555,6 +555,20 @@ would show them. They need better tests:
 
 ``gatesim`` and the random starts were not run on this RTL.
 
+The two catch-up survivors are answered by the present ``rejoin``. On the RTL with the registered lead
+(commit 5e9cadd), each was applied by hand to a copy of ``rtl/``, and the bench was built against it with
+the Verilator commands of ``make bench-depth`` at depth 2. Both copies fail ``rejoin`` in the round that
+resets lane 3 in the fourth core cycle of the beat, with ``joined[3]`` stuck at 1 on "lane 3 rejoined -2
+samples from its offset to lane 0" and with bit 0 of ``ahead_count[lane] + 2'd1`` stuck at 0 in every
+lane on "lane 2 rejoined -2 samples from its offset to lane 0". The earlier ``rejoin`` already failed on
+the second copy, at lane 1's first reset. On a copy in which a plusarg switches the second mutant on for
+one lane only, it failed for lane 1 and passed for lanes 0, 2 and 3, and it passed with ``joined`` stuck
+at 1 for lane 3. The present ``rejoin`` fails on each of these, lanes 0 to 2 on being two samples from
+where the common release put them. On the unmutated RTL with this bench, ``signoff run
+signoff/alwar_rx.toml --only design,bench -j 1`` passed design 14 of 14 and bench 18 of 18, the eleven
+runs in 58 s, with every rejoined lane at 0 samples. ``rejoin`` checked 50 records in 1.77 ms of
+simulated time (4.4 s), against 25 records in 1.25 ms before. The tool's mutant run was not repeated.
+
 The RTL batch (commit ffd21af, run rtl-batch-6) splits the rotation's sums, shortens the interval
 control's decisions and gives a start that meets a map write its present outcome. It ran ``signoff run
 signoff/alwar_rx.toml --only design,bench`` into a scratch folder, with the bench carrying the new
