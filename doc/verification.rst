@@ -504,70 +504,44 @@ was caught.
 Top results
 -----------
 
-The top's figures come from two states of its RTL.
-
-RTL a2c8d35, which the top's layouts from the third route on were built from, was judged with the bench as it
-stood from commit d0d8c64 to 33ccbea, whose ``start_write`` run checked the earlier fault of a start
-meeting a map write. The bench, coverage and mutant figures below come from ``signoff run
-signoff/alwar_rx.toml`` with ``--only lock,design,bench``, ``--only coverage`` and ``--only mutants``
-on that RTL and bench, as the verification plan gave them at commit d0d8c64. The random starts were run
-by hand on the bench binary of an earlier bench run, once per run and start, before ``start_write`` was
-added. The full sign-off run top-full-5, on a clone of 33ccbea with the same RTL and bench, passed
-bench (15 of 15 items), coverage (6 of 6), mutants (3 of 3) and ``gatesim`` (16 of 16), but its
-coverage and mutant figures are not kept in its run record.
+The figures below come from ``signoff run signoff/alwar_rx.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the RTL and bench of commit 69b99db,
+with the present ``rejoin`` (run top-function-12b). Its RTL is the one rel-12's top was laid out from.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Check
-     - Result on RTL a2c8d35
+     - Result on commit 69b99db
    * - bench
-     - all eight runs pass, 21.2 s of simulation in all (``start_write`` 2.0 s)
+     - 18 of 18 items, every one of the eleven runs ``BENCH PASS``, 49.7 s of simulation in all, 2,056
+       cycles a record and no frame dropped
    * - coverage
-     - 99.2 % of lines (1,472 of 1,484) and 98.6 % of branches (681 of 691)
+     - 99.2 % of lines and 98.6 % of branches
    * - mutants, all
-     - 30 of 30 caught, one proved equivalent by the tool (a lost reset of ``frame_restart`` in
-       ``lane_pop_control``)
+     - 30 of 30 caught
    * - mutants, control
-     - 20 of 20 caught, one proved equivalent by the tool (a stuck ``busy`` condition in a CORDIC).
-       ``map_walk.sv:69`` is caught by the earlier ``start_write``
-   * - gatesim
-     - passes in top-full-5 (16 of 16 items, the eight runs on the synthesized and on the routed
-       netlist)
-   * - random starts
-     - every run but ``start_write`` passes from zeros, from all ones and from random states
-       (``+verilator+rand+reset+2 +verilator+seed+N``) with N = 1, 2, 3, 5 and 8, 49 runs. ``phases``,
-       ``lanes`` and ``resets`` also pass with N = 4, 6, 7 and 9 to 16, 33 runs
+     - 18 of 20 caught. ``map_walk.sv:69`` survives and ``make formal`` proves it equivalent (below).
+       ``lane_pop_control.sv:126``, the lead condition ``~catch_up[lane] | ~ahead_q[lane] |
+       catch_pop[lane]`` stuck at 0 in the restart of ``ahead_count``, survives and needs a better test:
+       with it a lead of one cycle is popped at once, so a rejoined lane can lose a sample that the
+       catch-up rule keeps, which the one-sample tolerance of ``rejoin`` lets pass
+   * - top bench at depths 2, 4 and 8
+     - ``make bench-depth`` on commit 704c51b (the same RTL): all twelve runs pass
+   * - gatesim, random starts
+     - not run on this RTL. They last ran on RTL a2c8d35 (``gatesim`` 16 of 16 in top-full-5; every run
+       from zeros, all ones and random states, 82 runs)
 
-On the RTL and bench of commit a079ecd, ``signoff run signoff/alwar_rx.toml --only
-design,bench,coverage,mutants`` (run top-function-11, 4 jobs) passed design 14 of 14 and bench 18 of
-18, every one of the eleven runs ``BENCH PASS`` in 79 s, 2,056 cycles a record and no frame dropped.
-Coverage reached 99.2 % of lines (1,576 of 1,588) and 98.6 % of branches (727 of 737). Mutants: 29 of
-30 caught and 18 of 20 in control logic (two more proved equivalent by the tool). Three mutants
-survive, and two of them are in the pop control's catch-up, which no run yet reaches in the way that
-would show them. They need better tests:
-
-- ``lane_pop_control.sv:161``, ``joined[3]`` stuck at 1 in ``~joined[lane]``, in the logic of
-  ``catching``;
-- ``lane_pop_control.sv:116``, bit 0 of ``ahead_count[lane] + 2'd1`` stuck at 0;
-- ``map_walk.sv:69``, which ``make formal`` proves equivalent (below).
-
-``gatesim`` and the random starts were not run on this RTL.
-
-The two catch-up survivors are answered by the present ``rejoin``. On the RTL with the registered lead
-(commit 5e9cadd), each was applied by hand to a copy of ``rtl/``, and the bench was built against it with
-the Verilator commands of ``make bench-depth`` at depth 2. Both copies fail ``rejoin`` in the round that
-resets lane 3 in the fourth core cycle of the beat, with ``joined[3]`` stuck at 1 on "lane 3 rejoined -2
-samples from its offset to lane 0" and with bit 0 of ``ahead_count[lane] + 2'd1`` stuck at 0 in every
-lane on "lane 2 rejoined -2 samples from its offset to lane 0". The earlier ``rejoin`` already failed on
-the second copy, at lane 1's first reset. On a copy in which a plusarg switches the second mutant on for
-one lane only, it failed for lane 1 and passed for lanes 0, 2 and 3, and it passed with ``joined`` stuck
-at 1 for lane 3. The present ``rejoin`` fails on each of these, lanes 0 to 2 on being two samples from
-where the common release put them. On the unmutated RTL with this bench, ``signoff run
-signoff/alwar_rx.toml --only design,bench -j 1`` passed design 14 of 14 and bench 18 of 18, the eleven
-runs in 58 s, with every rejoined lane at 0 samples. ``rejoin`` checked 50 records in 1.77 ms of
-simulated time (4.4 s), against 25 records in 1.25 ms before. The tool's mutant run was not repeated.
+On the same RTL with the earlier ``rejoin`` (commit 704c51b, run top-function-12a) the mutant run left
+two more survivors in the catch-up, ``joined[3]`` stuck at 1 in
+``~joined[lane]`` (the logic of ``catching``) and bit 0 of ``ahead_count[lane] + 2'd1`` stuck at 0.
+The earlier ``rejoin`` reset lane 3 only once, with a backlog of one sample that may stay, and its
+frames were not placed in the 30 ns beat, so only lane 1's first reset brought a backlog of two.
+Applied by hand to copies of ``rtl/`` and built with the Verilator commands of ``make bench-depth``
+at depth 2, both fail the present ``rejoin``, ``joined[3]`` stuck on "lane 3 rejoined -2 samples from
+its offset to lane 0" and the count on "lane 2 rejoined -2 samples from its offset to lane 0", and the
+mutant run on 69b99db caught both.
 
 The RTL batch (commit ffd21af, run rtl-batch-6) splits the rotation's sums, shortens the interval
 control's decisions and gives a start that meets a map write its present outcome. It ran ``signoff run
@@ -809,5 +783,8 @@ What is not covered or not run
   derived and not reached in simulation. In the bench every stop had at most one finished record, and
   a scratch copy of the bench with a monitor on internal signals saw the map unlocked at most 1,877
   cycles after a stop (24 stops over the eight runs).
-- Coverage, mutants and ``gatesim`` have not been run on the RTL of the batch (see `Top results`_).
-- No figure here comes from the sixth route, which is being built.
+- At the top ``gatesim`` has not been run on the present RTL (see `Top results`_), and one mutant of
+  the catch-up survives.
+- ``make bench-depth`` runs only ``map_limit``, ``start_reset``, ``workload``, ``phases``, ``lanes`` and
+  ``long`` at depths 4 and 8. ``tables`` would fail there, because its broken map breaks the rule only
+  at depth 2.
