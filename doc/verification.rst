@@ -259,7 +259,9 @@ by as many dropped ones).
        changed with every lane held in reset. Each raw record is searched for its offsets, and a record
        that lost a lane must carry channel_lost. In the first record with a lane back, its offset to a
        lane that was not reset may have moved by one sample at most, and it may be at most one sample
-       from where the last common release put it. The other lanes keep their offsets
+       from where the last common release put it. Where its clock leads the latest of the lanes that
+       were not reset by less than one core cycle, it must be back at exactly the place that the
+       catch-up rule leaves (below). The other lanes keep their offsets
      - R8, lane reset, catch-up pops
    * - ``overflow``
      - Lane 0's clock stops in mid-interval, then again after it has rejoined, then lane 2's. 3 us after
@@ -298,6 +300,19 @@ to its offset before the reset. A lane whose backlog was left in place at an ear
 sample behind, and at the reset with the larger backlog it would move by only one sample more. The FIFO
 of a reset lane starts empty and the catch-up brings the lane back to the lanes that kept running, so
 the place it comes back to does not depend on where it was before.
+
+Where the lane phases decide it, the bench asks for more than the interface's one sample. A catch-up
+pop needs a lead over the latest settled lane in four cycles running. If the rejoined lane's clock leads
+that lane's clock by less than one core cycle (equal phases included), the lane announces each sample at
+most one cycle earlier, and because a lane announces in only three cycles of four, its lead breaks
+within three cycles and the rule never pops it. One sample further ahead it would lead in every cycle
+and be popped. The rule therefore leaves exactly one place, in which the sample that the lane pops with
+the others was captured that clock lead before the latest lane's sample. For example, with the lanes
+at 0, 2.6, 5.1 and 7.7 ns, lane 3 must come back with its sample captured 7.4 ns before that of lane 2
+and not 2.6 ns after it. The bench keeps the time of each capture edge of its lane models, works out this lead for every rejoined
+lane against the lanes that were not reset, and prints it. Leads of a core cycle or more are only held
+to the one sample, because whether the rule pops the lane there depends on where the edges fall against
+``core_clk``.
 
 The sign-off runs see only the chip's queue depth of 2, and the bench may not override a parameter.
 ``make bench-depth`` (``tests/depth/depth.mk``, part of ``make ci``) therefore copies ``rtl/`` into
@@ -568,6 +583,19 @@ where the common release put them. On the unmutated RTL with this bench, ``signo
 signoff/alwar_rx.toml --only design,bench -j 1`` passed design 14 of 14 and bench 18 of 18, the eleven
 runs in 58 s, with every rejoined lane at 0 samples. ``rejoin`` checked 50 records in 1.77 ms of
 simulated time (4.4 s), against 25 records in 1.25 ms before. The tool's mutant run was not repeated.
+
+The survivor of the latest mutant run in the catch-up, ``lane_pop_control.sv:126`` with
+``~catch_up[lane] | ~ahead_q[lane] | catch_pop[lane]`` stuck at 0 in the logic of ``ahead_count``, is
+not caught. With it the count restarts only after a catch-up pop, so a lead of a single cycle is popped
+at once. Applied by hand to a copy of ``rtl/`` and built with the commands of ``make bench-depth`` at
+depth 2, it passed ``rejoin`` with every rejoined lane at 0 samples, as the unmutated RTL does. A lead of
+one cycle over the latest settled lane is followed by that lane's credit and so by a group pop, which
+leaves the mutant no cycle to pop in. It can only pop early when a member that is still catching up holds
+back the group pops, that is when such a lane sits behind every settled lane while another lane is in
+its first 64 cycles, and a rejoined lane brings a backlog, so no run reaches that. The stricter check of
+``rejoin`` above passes on the unmutated RTL (``signoff run signoff/alwar_rx.toml --only design,bench
+-j 1``: design 14 of 14, bench 18 of 18, the eleven runs in 54 s, ``rejoin`` 50 records) and was not
+run against this mutant.
 
 The RTL batch (commit ffd21af, run rtl-batch-6) splits the rotation's sums, shortens the interval
 control's decisions and gives a start that meets a map write its present outcome. It ran ``signoff run

@@ -283,6 +283,29 @@ module alwar_rx_tb;
     endcase
   endfunction
 
+  function automatic int lane_index(input int lane);
+    case (lane)
+      0: return lane0.index_next();
+      1: return lane1.index_next();
+      2: return lane2.index_next();
+      default: return lane3.index_next();
+    endcase
+  endfunction
+
+  // capture time of each lane's latest sample at every wave index
+  // The model counts an edge in the same step as it raises the clock, so the index is read at the
+  // falling edge that follows.
+  real rise_ns [0:3];
+  real capture_ns [0:3][0:255];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : capture_times
+    always @(posedge adc_clk[lane])
+      rise_ns[lane] = $realtime;
+    always @(negedge adc_clk[lane])
+      if (lane_edges(lane) > 0)
+        capture_ns[lane][(lane_index(lane) + 255) % 256] = rise_ns[lane];
+  end
+
   task automatic start_lanes(input real phase0, input real phase1, input real phase2, input real phase3);
     lane_start(0, phase0);
     lane_start(1, phase1);
@@ -1814,6 +1837,34 @@ module alwar_rx_tb;
   // its move at each rejoin, a lane left a sample behind could slip a second one at its next rejoin.
   int drift [0:3];
 
+  // A catch-up pop needs a lead over the latest settled lane in four cycles running. When the rejoined
+  // lane's clock leads that lane's by less than a core cycle, it announces each sample at most one cycle
+  // earlier, and the lead never lasts four cycles because a lane announces in three cycles of four. One
+  // sample further ahead it would lead in every cycle. So the backlog is taken down to exactly one place,
+  // where the lane's sample was captured that lead before the latest lane's, and the bench expects
+  // that place and not just the interface's one sample.
+  task automatic check_catch_up(input int lane, input logic [3:0] present, input string what);
+    real sample_ns;
+    real lead;
+    real phase_lead;
+    sample_ns = FRAME_NS / 256.0;
+    lead = -FRAME_NS;
+    for (int c = 0; c < 4; c++) begin
+      real lag;
+      if (c == lane || !present[c])
+        continue;
+      lag = capture_ns[c][offsets[c]] - capture_ns[lane][offsets[lane]];
+      lag = lag - FRAME_NS * $floor(lag / FRAME_NS + 0.5);
+      if (lag > lead)
+        lead = lag;
+    end
+    phase_lead = lead - sample_ns * $floor(lead / sample_ns + 0.01);
+    $display("%s: lane %0d captured its sample %0.1f ns before the latest lane's", what, lane, lead);
+    if (phase_lead < period_ns - 0.05 && (lead - phase_lead > 0.05 || lead - phase_lead < -0.05))
+      fail($sformatf("%s: lane %0d rejoined with its sample captured %0.1f ns before the latest lane's, not %0.1f ns",
+                     what, lane, lead, phase_lead));
+  endtask
+
   // offset moves after lane resets, against the first present lane of steady (lanes not reset)
   task automatic check_offset_moves(input logic [3:0] present, input logic [3:0] rejoined, input logic [3:0] steady,
                                     input string what);
@@ -1836,6 +1887,7 @@ module alwar_rx_tb;
       drift[c] = drift[c] + moved;
       $display("%s: lane %0d rejoined %0d samples from its offset to lane %0d, %0d from its place", what, c, moved,
                reference, drift[c]);
+      check_catch_up(c, present & steady, what);
       if (moved > 1 || moved < -1)
         fail($sformatf("%s: lane %0d rejoined %0d samples from its offset to lane %0d", what, c, moved,
                        reference));
