@@ -595,7 +595,9 @@ back the group pops, that is when such a lane sits behind every settled lane whi
 its first 64 cycles, and a rejoined lane brings a backlog, so no run reaches that. The stricter check of
 ``rejoin`` above passes on the unmutated RTL (``signoff run signoff/alwar_rx.toml --only design,bench
 -j 1``: design 14 of 14, bench 18 of 18, the eleven runs in 54 s, ``rejoin`` 50 records) and was not
-run against this mutant.
+run against this mutant. It fails on a copy of ``rtl/`` with the catch-up pops switched off, at the
+first rejoin, where the one sample of slack would have let it pass: "lane 1 rejoined with its sample
+captured 10.0 ns before the latest lane's, not 0.0 ns".
 
 The RTL batch (commit ffd21af, run rtl-batch-6) splits the rotation's sums, shortens the interval
 control's decisions and gives a start that meets a map write its present outcome. It ran ``signoff run
