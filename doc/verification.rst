@@ -521,7 +521,9 @@ Top results
 
 The figures below come from ``signoff run signoff/alwar_rx.toml --only
 lock,design,bench,coverage,mutants -j 4`` on the RTL and bench of commit 69b99db,
-with the present ``rejoin`` (run top-function-12b). Its RTL is the one rel-12's top was laid out from.
+with ``rejoin`` as that commit has it (run top-function-12b). Its RTL is the one rel-12's top was laid
+out from. The stricter place check of ``rejoin`` described below came after that run and was run with
+design and bench only.
 
 .. list-table::
    :header-rows: 1
@@ -539,9 +541,7 @@ with the present ``rejoin`` (run top-function-12b). Its RTL is the one rel-12's 
    * - mutants, control
      - 18 of 20 caught. ``map_walk.sv:69`` survives and ``make formal`` proves it equivalent (below).
        ``lane_pop_control.sv:126``, the lead condition ``~catch_up[lane] | ~ahead_q[lane] |
-       catch_pop[lane]`` stuck at 0 in the restart of ``ahead_count``, survives and needs a better test:
-       with it a lead of one cycle is popped at once, so a rejoined lane can lose a sample that the
-       catch-up rule keeps, which the one-sample tolerance of ``rejoin`` lets pass
+       catch_pop[lane]`` stuck at 0 in the restart of ``ahead_count``, survives (below)
    * - top bench at depths 2, 4 and 8
      - ``make bench-depth`` on commit 704c51b (the same RTL): all twelve runs pass
    * - gatesim, random starts
@@ -558,7 +558,7 @@ at depth 2, both fail the present ``rejoin``, ``joined[3]`` stuck on "lane 3 rej
 its offset to lane 0" and the count on "lane 2 rejoined -2 samples from its offset to lane 0", and the
 mutant run on 69b99db caught both.
 
-The survivor of the latest mutant run in the catch-up, ``lane_pop_control.sv:126`` with
+The survivor of the mutant run on 69b99db in the catch-up, ``lane_pop_control.sv:126`` with
 ``~catch_up[lane] | ~ahead_q[lane] | catch_pop[lane]`` stuck at 0 in the logic of ``ahead_count``, is
 not caught. With it the count restarts only after a catch-up pop, so a lead of a single cycle is popped
 at once. Applied by hand to a copy of ``rtl/`` and built with the commands of ``make bench-depth`` at
