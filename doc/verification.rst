@@ -544,9 +544,12 @@ design and bench only.
        catch_pop[lane]`` stuck at 0 in the restart of ``ahead_count``, survives (below)
    * - top bench at depths 2, 4 and 8
      - ``make bench-depth`` on commit 704c51b (the same RTL): all twelve runs pass
-   * - gatesim, random starts
-     - not run on this RTL. They last ran on RTL a2c8d35 (``gatesim`` 16 of 16 in top-full-5; every run
-       from zeros, all ones and random states, 82 runs)
+   * - gatesim
+     - 22 of 22 items in rel-12's full sign-off (the same RTL and bench, on the synthesized and on the
+       routed netlist)
+   * - random starts
+     - not run on this RTL. They last ran on RTL a2c8d35 (every run from zeros, all ones and random
+       states, 82 runs)
 
 On the same RTL with the earlier ``rejoin`` (commit 704c51b, run top-function-12a) the mutant run left
 two more survivors in the catch-up, ``joined[3]`` stuck at 1 in
@@ -779,8 +782,8 @@ of every vector with 16-bit components (``model/phase_search.py -32768 32768``, 
 units at (-3352, -2771), so the bound holds only for the sample it draws. The specification gives the
 searched bounds.
 
-It ends with ``CI PASS`` or ``CI FAIL``. The last recorded result is ``CI PASS`` in 664 s on a clean
-clone of commit 86cfdf9 with an empty HOME, before the RTL batch and the new ``start_write``.
+It ends with ``CI PASS`` or ``CI FAIL``. On a clean clone of commit 63b335d with an empty HOME and
+four cores it gave ``CI PASS`` in 2,665 s, the top bench at the three depths included.
 ``gatesim``, the project's reports with their self-test and the views are not part of CI. They run in
 ``make signoff``.
 
@@ -806,15 +809,15 @@ What is not covered or not run
   clock runs, which silicon would not do. ``power_up`` holds both resets from time 0 to test that case.
 - Gate-level simulation is only what sign-off's ``gatesim`` does: every bench run on the synthesized and
   on the routed netlist, with the cells from Liberty and no delays. No run with back-annotated delays
-  was made at either level. At the top ``gatesim`` passed on RTL a2c8d35 (top-full-5) and was not run
-  on the RTL of the batch.
+  was made at either level. At the top ``gatesim`` passed on the present RTL in rel-12's full sign-off,
+  with the bench before ``rejoin``'s exact place check.
 - The top bench was run from random start states on RTL a2c8d35 only, and never with ``start_write``.
 - The stop's release of the map with two finished records (at most 4,500 cycles in the interface) was
   derived and not reached in simulation. In the bench every stop had at most one finished record, and
   a scratch copy of the bench with a monitor on internal signals saw the map unlocked at most 1,877
   cycles after a stop (24 stops over the eight runs).
-- At the top ``gatesim`` has not been run on the present RTL (see `Top results`_), and one mutant of
-  the catch-up survives.
+- At the top one mutant of the catch-up survives (see `Top results`_), and the random starts have not
+  been run on the present RTL.
 - ``make bench-depth`` runs only ``map_limit``, ``start_reset``, ``workload``, ``phases``, ``lanes`` and
   ``long`` at depths 4 and 8. ``tables`` would fail there, because its broken map breaks the rule only
   at depth 2.

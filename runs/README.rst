@@ -916,6 +916,54 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - -
      - -
      - doc/verification.rst
+   * - top-function-12a
+     - alwar_rx
+     - 704c51b (main, the catch-up's lead registered, the depth runs merged)
+     - ``signoff run --only lock,design,bench,coverage,mutants`` (4 jobs): bench 18 of 18, lines
+       99.2 %, branches 98.6 %, mutants 29 of 30 and 17 of 20, survivors at lane_pop_control.sv:174,
+       :126 and :129 and map_walk.sv:69
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - doc/verification.rst
+   * - depth-12
+     - alwar_rx
+     - 704c51b
+     - ``make bench-depth`` (three depths side by side): all twelve runs pass at depths 2, 4 and 8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - doc/verification.rst
+   * - top-function-12b
+     - alwar_rx
+     - 69b99db (the same RTL, ``rejoin`` reworked)
+     - ``signoff run --only lock,design,bench,coverage,mutants`` (4 jobs): bench 18 of 18 (49.7 s),
+       lines 99.2 %, branches 98.6 %, mutants 30 of 30 and 18 of 20, survivors at
+       lane_pop_control.sv:126 and map_walk.sv:69
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - doc/verification.rst
+   * - rel-12 (top)
+     - alwar_rx
+     - 4b96378 (rel-11's checkout with its partition, 11 threads); sign-off on 69b99db's checkout
+     - every stage, three closing rounds, full sign-off with --record
+     - -0.729 at the first closing sign-off; +0.0206 at sign-off after three rounds
+     - 0 at sign-off
+     - +0.0575 at sign-off
+     - 0
+     - 0 (router); sign-off drc 3 of 3
+     - 790,452
+     - alwar_rx/release12.rst
    * - synth-kept
      - alwar_rx
      - 46d7b60 (scratch syntheses of d5bc914's RTL)

@@ -3,20 +3,20 @@ alwar_rx,bench_acquire_end_ns,3.88292e+06
 alwar_rx,bench_acquire_start_ns,3.73452e+06
 alwar_rx,bench_dropped_frames,0
 alwar_rx,bench_record_cycles,2056
-alwar_rx,cell_area_um2,781270
+alwar_rx,cell_area_um2,790452
 alwar_rx,core_area_um2,7.3084e+06
 alwar_rx,die_area_um2,1.19246e+07
 alwar_rx,excepted_endpoints,89
-alwar_rx,exceptions,17
-alwar_rx,hold_slack_ns,0.052848
+alwar_rx,exceptions,16
+alwar_rx,hold_slack_ns,0.057492
 alwar_rx,max_delays_ns,6.5
 alwar_rx,multicycles,1
 alwar_rx,period_ns,7.5
-alwar_rx,power_mw,281.578
-alwar_rx,setup_slack_ns,0.009766
-alwar_rx,synth_cells,35167
-alwar_rx,timed_endpoints,24318
-alwar_rx,wire_length_um,3.20053e+06
+alwar_rx,power_mw,281.429
+alwar_rx,setup_slack_ns,0.020584
+alwar_rx,synth_cells,35632
+alwar_rx,timed_endpoints,30209
+alwar_rx,wire_length_um,3.20703e+06
 rx_channel,cell_area_um2,548261
 rx_channel,core_area_um2,1.15759e+06
 rx_channel,die_area_um2,1.19761e+06

@@ -17,32 +17,103 @@ map and the two error-term memories in the middle band. runs/alwar_rx/route.png 
 
 ## Status
 
-**The design is not signed off.** The latest layout is rel-10 (runs/alwar_rx/release10.rst): both
-levels from an empty build folder on a new machine, a clean clone of dbf282c pulled to fce3673 before
-the top started, `make rx_channel-abstract` then `make signoff NUM_CORES=11 RX_NUM_CORES=12`.
-**Release 1.0 (commit b9a949b, run rel-1) stays the last release.**
+**The design is not signed off.** The latest layout is of main's design at both levels: the
+partition in rel-11 (runs/rx_channel/release11.rst) and the top in rel-12
+(runs/alwar_rx/release12.rst), laid out from commit 4b96378, whose RTL, constraints and partition
+flow are those of main. **Release 1.0 (commit b9a949b, run rel-1) stays the last release.**
 
-- Partition `rx_channel`, rel-10: **SIGNOFF PASS** (29 checks; setup +0.292 ns, hold +0.031 ns,
-  54.761 mW; the same figures as rel-1 to rel-9).
-- Top `alwar_rx`, rel-10: **SIGNOFF OPEN**, 29 checks passed, with only the routing 'tool:' row open
-  (the bond pads on TopMetal2; signoff/pending). Sign-off's full run on the layout after the second
-  closing round (`signoff run signoff/alwar_rx.toml -j 8 --record`, runs/alwar_rx/rel10_signoff.txt)
-  reads setup met at every corner in both modes (+0.0098 ns at slow), hold met (+0.0528 ns at fast),
-  electrical 19 of 19, drc 3 of 3 with the density deck, lvs 28 of 28, ir 1.39% VDD and 1.45% VSS
-  against 2.5%, power 281.58 mW, levels and goals. runs/signoff.csv holds the figures of that run.
-  Before the closing rounds sign-off read setup -1.115 ns on 60 endpoints (rel-9b: -2.533 ns on 465),
-  after the first round -0.020 ns on 2 with 16 antenna diodes over the slew limit; the second round's
-  capacitance and slew repair closed both.
+- Partition `rx_channel`, rel-11: **SIGNOFF PASS** (28 checks; setup +0.180 ns, hold +0.005 ns at
+  fast, 54.821 mW) in its second and third full runs on the same layout; the first had failed size,
+  equiv and gatesim only for a deleted netlist (runs/rx_channel/release11.rst).
+- Top `alwar_rx`, rel-12: **SIGNOFF OPEN**, 29 checks passed, with only the routing 'tool:' row open (the
+  bond pads on TopMetal2; signoff/pending). Sign-off's full run on the layout after the third closing
+  round (`signoff run signoff/alwar_rx.toml -j 12 --record`, runs/alwar_rx/rel12_signoff.txt) reads
+  setup met at every corner in both modes (+0.0206 ns at slow), hold met (+0.0575 ns at fast),
+  electrical 19 of 19, crossings, drc 3 of 3, lvs 28 of 28, ir, gatesim 22 of 22, mutants, levels and
+  goals, power 281.43 mW. runs/signoff.csv holds the figures of both levels' runs.
+- The whole run has not been made from a clean clone in one piece: rel-11's checkout built the
+  partition at f837f72 (with the closing script of b5a6b02) and was then pulled to 4b96378 for the
+  top. scripts/stage.py kept the partition's stages, whose inputs had not changed.
 
-**rel-10's layout is of the RTL and constraints of fce3673. The RTL and constraints on main have
-changed since** (see "Repairs since rel-10" below). **Of main's design only the partition is laid
-out, in rel-11** (runs/rx_channel/release11.rst): its full sign-off run passed 25 checks (slack 42 of
-42 with setup +0.180 ns and hold +0.005 ns, electrical, drc, lvs, ir, mutants) and failed size, equiv
-and gatesim only because its synthesized netlist had been deleted; with the netlist made again those
-three passed in a run of their own, and a second full run had passed 27 checks with only drc still
-running when this README was written. The top of main's design has no layout yet.
+Repairs in this layout against rel-10 (five functional faults found by chip-level simulation and
+two requirements that the constraints and the partition grid did not meet), each fault with a
+test that fails on the RTL before its repair and passes after it:
 
-Flow changes from rel-6 to rel-10, each at a cause found in a run (details in the records):
+- a013e1d (merge), partition: `fifo_ovf` is high while the lane side drops samples instead of
+  holding a level until reset, and a restart pop cancels the restart tags of frames already in the
+  FFT (the interface's pop handshake gives the exact rule). Partition bench runs `overflow`
+  (rewritten) and `restart_pairs` (new).
+- f837f72 (merge) and 5e9cadd, top: `out_clk` starts with a full period after reset; a lane that
+  rejoins alone is popped alone until its backlog is drained (5e9cadd registers the lead, which
+  rel-11's first top run missed by 0.878 ns at placement); STATUS bits 15:12 follow `fifo_ovf` in
+  every cycle and status word bit 28 marks the interval in which it was high; a restart tag is
+  taken only 200 pops after the latest restart pop. Top bench: an `out_clk` check in every run and
+  the runs `rejoin`, `overflow` and `restart_tags` (a079ecd, `rejoin` reworked in 69b99db).
+- 2713c98 (merge), gather: above queue depth 4 the gather queues walk pairs and holds the header
+  until the queue and its raw entries are full, so records at depth 8 have no gaps; the
+  specification's gather lead section derives the lead and gives the header's time at depths 2, 4
+  and 8. Tests: `make bench-depth` (cff2cb8) builds the top bench at depths 2, 4 and 8 and runs
+  `map_limit` (maps at the limit of the rule) and `start_reset` at each; on the earlier gather the
+  depth-8 `map_limit` fails on empty word slots.
+- c6dded7, partition grid: Metal5 straps across the TopMetal1 straps, as the layer plan asks
+  (runs/rx_channel/metal5_grid.rst).
+- 705d85e, shift mode: `scan_en` is timed against a tester window of 8.0 to 20.0 ns
+  (runs/alwar_rx/scan_enable.rst); 4bf135a lists the lane data's capture path, live in shift mode
+  since then, among the crossings.
+
+Verification on main's RTL (doc/verification.rst): partition bench 14 of 14, lines 250 of 250,
+branches 138 of 138, mutants 29 of 30 and 18 of 20 (rx-function-11, ae4f81e); top bench 18 of 18
+(49.7 s), lines 99.2%, branches 98.6%, mutants 30 of 30 and 18 of 20 (top-function-12b, 69b99db);
+`make bench-depth` 12 of 12 runs (704c51b). After that run `rejoin` was made stricter (merge 4a103f0): where a rejoined lane's clock leads
+the latest lane by less than a core cycle it must come back at exactly the place the catch-up rule
+leaves; design and bench pass with it (18 of 18).
+
+CI: `bash .ci/run` on a clean clone with an empty HOME (4 cores, beside the runs): CI PASS on
+63b335d in 2,665 s, the first trial with `make bench-depth` in it.
+
+Open work:
+
+- The mutant of the pop control's catch-up at `lane_pop_control.sv:126` (the lead condition in the
+  restart of `ahead_count` stuck at 0) survives the top bench. With it a lead of a single cycle is popped at once. Applied by hand it
+  passes `rejoin` with every lane at its exact place, because a group pop always takes the cycle
+  it would pop in, except when a lane still catching up holds back the group pops while another
+  lane catches up, which no run reaches (doc/verification.rst, top results).
+- The top bench's runs from random start states last ran on RTL a2c8d35.
+- Antenna diodes at the partitions' inputs come out of the top's closing rounds over the slew limit
+  until the second round puts repeaters on their net (rel-8, rel-10, rel-12), so the top needs at
+  least two rounds.
+- The top's closing rounds' functional pass times the database that their first pass changed with
+  the parasitics of the layout before the round (runs/alwar_rx/release10.rst).
+- A release from a clean clone in one piece (about five hours at 11 threads for the top and 6 for
+  the partition: rel-11's partition flow took about 1 h 45 min, rel-12's top 1 h 30 min to its
+  routed layout and about 35 min for each closing round, the top's full sign-off about 1 h 40 min).
+  Note that scripts/stage.py counts the whole design description (designs/NAME.json), the bench's
+  run list included, among the synthesis stage's inputs.
+- Bank write data: the specification's reach of about 100 um per bank path is not met (the
+  longest net from a memory to its update logic is 402 to 1,214 um at placement in rel-9b;
+  runs/alwar_rx/release9.rst, runs/alwar_rx/bank_fence6.rst). The memories' clocks also arrive
+  0.5 ns before some of their data registers' at slow and 0.2 ns after at fast (rel-6).
+- The clock pre-route's own global route reports vertical congestion at the result FIFO's gated
+  clocks (usage 315 against 30 on one edge, exp13); not yet read further.
+- The `routing:top_layer` 'tool:' row (the 103 bond pads on TopMetal2). Tried again on rel-12's first closing
+  and full sign-off runs: unchanged. Standing in: sign-off's routed wire length on TopMetal2 is 0 um.
+
+Trial and probe scripts kept under runs/ (runs/alwar_rx/scan_enable_sta.tcl, bank_rows7.tcl,
+clock_detour1/ and bank_add1/) are outside the build and CI. Each belongs to the run record beside
+it, which names the layout and commit it ran on; scan_enable_sta.tcl ran on rel-10's routed top
+with the shift constraints of 705d85e.
+
+Setup of the top before and after its closing rounds, by run (sign-off's timing check, func, slow):
+
+| Run | Commit | Before the rounds | After round 1 | After round 2 | After round 3 |
+|---|---|---|---|---|---|
+| rel-6 | d5bc914 | -2.357 ns, 245 endpoints | -0.332 ns, 45 | -0.190 ns | -0.153 ns, 5 (full sign-off) |
+| rel-8 | b288508 | -1.489 ns, 153 | -0.002 ns, 1 | -0.246 ns, 4 | stopped |
+| rel-9b | 570a9e7 | -2.533 ns, 465 | -0.171 ns, 7 | stopped | - |
+| rel-10 | fce3673 | -1.115 ns, 60 (TNS -13.64 ns) | -0.020 ns, 2 (TNS -0.032 ns) | **+0.0098 ns, met** (full sign-off) | not needed |
+| rel-12 | 4b96378 | -0.729 ns, 30 (TNS -6.372 ns) | +0.0127 ns (diodes over slew) | -0.0109 ns, 1 | **+0.0206 ns, met** (full sign-off) |
+
+Flow changes since rel-6, each at a cause found in a run (details in the records):
 
 - 46d7b60, synthesis: the bank update, multipliers, CORDIC and (24fd6b9) rotation are mapped each
   on its own, since ABC's area script relaxed every path of the flat top up to its longest
@@ -63,102 +134,42 @@ Flow changes from rel-6 to rel-10, each at a cause found in a run (details in th
   size 1 that drove one load 895 um away round the map memory (591 fF at sign-off), where the
   global-route stage, timed with placement parasitics, had seen 176 fF. On rel-10's global-route
   database the repair took setup from -0.539 to +0.041 ns (TNS -5.94 to 0). rel-10 itself was
-  routed before this change. The detailed route of the repaired database (4 threads, a scratch
-  build folder) reached 0 violations in its main pass (3,191,926 um); its antenna rounds were
-  stopped with 2 nets left, to free the cores for the top's sign-off.
-
-Setup of the top before and after its closing rounds, by run (sign-off's timing check, func, slow):
-
-| Run | Commit | Before the rounds | After round 1 | After round 2 | After round 3 |
-|---|---|---|---|---|---|
-| rel-6 | d5bc914 | -2.357 ns, 245 endpoints | -0.332 ns, 45 | -0.190 ns | -0.153 ns, 5 (full sign-off) |
-| rel-8 | b288508 | -1.489 ns, 153 | -0.002 ns, 1 | -0.246 ns, 4 | stopped |
-| rel-9b | 570a9e7 | -2.533 ns, 465 | -0.171 ns, 7 | stopped | - |
-| rel-10 | fce3673 | -1.115 ns, 60 (TNS -13.64 ns) | -0.020 ns, 2 (TNS -0.032 ns) | **+0.0098 ns, met** (full sign-off) | not needed |
-
-CI: `bash .ci/run` on a clean clone with an empty HOME (4 cores, beside the runs): CI PASS on
-a079ecd in 2,780 s (the top bench now has eleven runs); before, on c5c2957 in 2,186 s. The map
-walk's proof has a time limit of 1,200 s since a CI run on fce3673's successor ran past the earlier
-300 s (it took 193 s in a trial on fce3673 and 312 s in the trial on a079ecd).
-
-Repairs since rel-10 (five functional faults found by chip-level simulation, and two requirements
-that the constraints and the partition grid did not meet), each fault with a test that fails on the
-RTL before its repair and passes after it:
-
-- a013e1d (merge), partition: `fifo_ovf` is high while the lane side drops samples instead of
-  holding a level until reset, and a restart pop cancels the restart tags of frames already in the
-  FFT (the interface's pop handshake gives the exact rule). Partition bench runs `overflow`
-  (rewritten) and `restart_pairs` (new).
-- f837f72 (merge), top: `out_clk` starts with a full period after reset; a lane that rejoins alone
-  is popped alone until its backlog is drained; STATUS bits 15:12 follow `fifo_ovf` in every cycle
-  and status word bit 28 marks the interval in which it was high; a restart tag is taken only 200
-  pops after the latest restart pop. Top bench: an `out_clk` check in every run and the runs
-  `rejoin`, `overflow` and `restart_tags` (a079ecd).
-- c6dded7, partition grid: Metal5 straps across the TopMetal1 straps, as the layer plan asks
-  (runs/rx_channel/metal5_grid.rst).
-- 705d85e, shift mode: `scan_en` is timed against a tester window of 8.0 to 20.0 ns
-  (runs/alwar_rx/scan_enable.rst).
-- Not repaired yet: records with gaps at `QUEUE_DEPTH` 8 (the gather's lead). Its tests are not on
-  main either.
-
-Open work:
-
-- A layout of main's RTL and constraints at both levels, and their sign-off. rel-11
-  (runs/rx_channel/release11.rst) laid out the partition with the partition repairs; its full
-  sign-off run is given there. rel-11's first top run, on the partition views before its last
-  closing round and with the top repairs of f837f72, stopped in its global-route stage's repair with
-  a tool error (GRT-0013, "Net net23185 is not present in FastRouteCore structures when trying to
-  merge with net net15650"); its worst path at that point ended on the new pop control's credit
-  registers (-0.168 ns). The top is to be laid out again with the last partition views and the
-  gather's repair.
-- Records with gaps at `QUEUE_DEPTH` 8: the gather's lead is to be derived again from the map walk,
-  the banks and the rotation latency, and its tests (maps at the limit over many lane phases, at
-  depths 2, 4 and 8) are still to be added.
-- Antenna diodes at the partitions' inputs come out of the top's first closing round over the slew
-  limit in every run so far (rel-10: 16, partition_diode286/A 3.335 ns against 2.507 ns); the
-  second round clears them (rel-8, rel-10), so the top needs two rounds.
-- The top's closing rounds' functional pass times the database that their first pass changed with
-  the parasitics of the layout before the round (rel-10's second round read +0.024 ns where
-  sign-off's run before the round had read -0.020 ns; runs/alwar_rx/release10.rst).
-- A release from a clean clone. The whole run takes about six hours at 11 and 12 threads (rel-10:
-  partition 65 min, the top to its first closing sign-off 1 h 32 min, each closing round about
-  50 min with its timing run, the top's sign-off 1 h 38 min), so it runs in parts; scripts/stage.py
-  keeps each finished stage. Note that stage.py counts the whole design description
-  (designs/NAME.json), the bench's run list included, among the synthesis stage's inputs.
-- Bank write data: the specification's reach of about 100 um per bank path is not met (the
-  longest net from a memory to its update logic is 402 to 1,214 um at placement in rel-9b;
-  runs/alwar_rx/release9.rst, runs/alwar_rx/bank_fence6.rst). The memories' clocks also arrive
-  0.5 ns before some of their data registers' at slow and 0.2 ns after at fast (rel-6).
-- The clock pre-route's own global route reports vertical congestion at the result FIFO's gated
-  clocks (usage 315 against 30 on one edge, exp13); not yet read further.
-- The `routing:top_layer` 'tool:' row: unchanged in rel-10's full sign-off run (the 103 bond pads).
+  routed before this change, and rel-12 is the first layout routed with it (-0.767 to +0.023 ns
+  with global-route parasitics, 0 violations and 0 antenna nets after the detailed route).
+- 4b96378, global route: no buffer is removed inside an incremental global route, where rel-11's
+  top stopped with GRT-0013 (runs/alwar_rx/release12.rst).
 
 ## Targets and results
 
-Figures are from the Release 1.0 run (rel-1, commit b9a949b), unless a row names another run (rel-5:
-commit 44f95ee, runs/alwar_rx/release5.rst; rel-6: commit d5bc914, runs/alwar_rx/release6.rst; rel-10: commit fce3673 with fafc685's pending file,
-runs/alwar_rx/release10.rst).
+Figures are of main's design, from rel-11 (the partition, commit a013e1d's RTL pulled to f837f72,
+runs/rx_channel/release11.rst) and rel-12 (the top, 4b96378, runs/alwar_rx/release12.rst), unless a
+row names another run (rel-1: Release 1.0, commit b9a949b; rel-6: commit d5bc914,
+runs/alwar_rx/release6.rst). The project's reports (scripts/reports) on rel-12 read sign-off's layout
+netlists and the flow's extraction of each level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | rel-10 (fce3673, before the repairs): partition SIGNOFF PASS, top SIGNOFF OPEN with only the routing 'tool:' row; rel-11 (main's partition): every check passes, split over two runs; main's top: not laid out | rel-10, rel-11 |
-| Setup at slow, partition | WNS >= 0 at sign-off | +0.292 ns func, +13.9 ns shift | rel-1, rel-10 (func) |
-| Hold, partition | >= 0 at every corner | +0.031 ns (fast, both modes) | rel-1, rel-10 |
-| Setup at slow, top | WNS >= 0 | +0.0098 ns (func; shift +3.593 ns) | rel-10 (after two closing rounds) |
-| Hold, top | >= 0 | met at every corner in both modes (+0.0528 ns at fast) | rel-10 |
-| Throughput | no dropped frame | 0 dropped frames | rel-1 (bench workload) |
-| Record time | about 2,050 cycles, goal 2,080 | 2,056 core cycles | rel-1 (bench workload) |
-| Lane window | slack >= 0 at both corners, spread <= 0.5 ns, insertion <= 3.5 ns | setup +0.867 to +0.914 ns and hold +0.815 to +0.834 ns at slow, +1.103 to +1.128 and +1.175 to +1.178 ns at fast; spread at most 0.393 ns; insertion at most 2.314 ns | rel-6 (runs/reports/rel6_top_summary.txt) |
-| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat, flops only | insertion 4.634 ns, skew 0.599 ns at slow (2.083 and 0.281 ns at fast); by part 0.325 ns inside a partition (0.35), 0.064 ns branch mismatch (0.10), the top's registers 0.208 ns late (0.25) | rel-6 (runs/reports/rel6_top_summary.txt) |
-| Result pin spread <= 0.6 ns | both edges | 0.570 ns slow, 0.472 ns fast | rel-6 |
-| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.118% VDD, 0.122% VSS; top VDD 1.39%, VSS 1.45% (sign-off's ir check; rel-6 1.388% and 1.452%); totals with the partition about 1.51% and 1.57% | rel-10 (top, sign-off's ir check), rel-5 (partition, project report) |
-| DRC, LVS | clean | partition clean; top LVS 28 of 28, DRC 3 of 3 | rel-10 |
-| Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | rel-1 (reports) |
-| Die | 1.6:1, at most 11,924,640 um2 | 4,368 x 2,730 um = 1.600, 11,924,640 um2 | rel-1 |
-| Partition utilization | 53% | 55.7% by sign-off's count with taps and fill | rel-1 |
-| Cells, partition | about 16,000 | 34,204 synthesized | rel-1 |
-| Power | (for information) | 281.09 mW with the four partitions (54.76 mW each) | rel-6 |
-| Hand-off views | every view read back | 20 of 20 | rel-6 (rel-1 from a clean clone) |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF OPEN, 29 checks passed, only the routing 'tool:' row open | rel-11, rel-12 |
+| Setup at slow, partition | WNS >= 0 at sign-off | +0.180 ns func, +15.27 ns shift | rel-11 |
+| Hold, partition | >= 0 at every corner | +0.005 ns (fast, both modes) | rel-11 |
+| Setup at slow, top | WNS >= 0 | +0.0206 ns (func; shift +3.593 ns) | rel-12 (after three closing rounds) |
+| Hold, top | >= 0 | met at every corner in both modes (+0.0575 ns at fast) | rel-12 |
+| Flat timing over both levels | WNS >= 0 | setup +0.085 ns func slow, hold +0.045 ns fast (shift: +3.59 ns, +0.045 ns) | rel-12 (project report, flow extraction) |
+| Throughput | no dropped frame | 0 dropped frames | top-function-12b (bench) |
+| Record time | about 2,050 cycles, goal 2,080 | 2,056 core cycles | top-function-12b (bench) |
+| Gaps at queue depths 2, 4 and 8 | none within the map rule | none in `map_limit` at each depth | depth-12 (`make bench-depth`) |
+| Lane window | slack >= 0 at both corners, spread <= 0.5 ns, insertion <= 3.5 ns | setup +0.792 to +0.942 ns and hold +0.819 to +0.943 ns at slow, +1.056 to +1.124 and +1.167 to +1.216 ns at fast; spread at most 0.365 ns; insertion at most 2.306 ns | rel-12 (project report) |
+| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat, flops only | insertion 4.389 ns, skew 0.458 ns at slow (2.023 and 0.175 ns at fast); by part 0.240 ns inside a partition (0.35), 0.036 ns branch mismatch (0.10), the top's registers 0.180 ns outside the partitions' span (0.25) | rel-12 (project report) |
+| Result pin spread <= 0.6 ns | both edges | 0.534 ns slow, 0.465 ns fast | rel-12 (project report) |
+| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.119% VDD, 0.152% VSS (project report of sign-off's ir); top VDD 1.39%, VSS 1.45% (sign-off's ir check) | rel-11, rel-12 |
+| DRC, LVS | clean | partition DRC 3 of 3, LVS 10 of 10; top DRC 3 of 3 with the density deck, LVS 28 of 28 | rel-11, rel-12 |
+| Partition grid | Metal5 and TopMetal1 | Metal5 straps across the TopMetal1 straps; grid 7 of 7 | rel-11 |
+| Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | rel-12 (project report) |
+| Die | 1.6:1, at most 11,924,640 um2 | 4,368 x 2,730 um = 1.600, 11,924,640 um2 | rel-12 |
+| Partition utilization | 53% | 56.1% by sign-off's count with taps and fill | rel-11 |
+| Cells, partition | about 16,000 | 33,956 synthesized (27,713 logic cells) | rel-11 |
+| Power | (for information) | 281.43 mW with the four partitions (54.82 mW each) | rel-12 |
+| Hand-off views | every view read back | 20 of 20 | rel-6 (rel-1 from a clean clone); not made from rel-11 and rel-12 |
 
 The die outline follows from the partition outline (1,760.16 x 680.4 um at 53% utilization), the
 pad rows and the 1.6:1 ratio (doc/spec.rst, floorplan).
@@ -169,7 +180,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the formal proofs of the surviving mutants of both levels (`make formal`) and of the bank adder (`make formal-bank-add`), `signoff run --early` on the placed
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the top bench at
+queue depths 2, 4 and 8 (`make bench-depth`, tests/depth/depth.mk), the formal proofs of the surviving mutants of both levels (`make formal`) and of the bank adder (`make formal-bank-add`), `signoff run --early` on the placed
 partition and on the synthesized top, the partition's flow through placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan
 and scan check (scripts/check_floorplan.tcl) with its bad cases, the four-state reset check
@@ -180,9 +192,9 @@ Other targets: `make rx_channel-place`, `make alwar_rx-place` (each stage has it
 database is kept under build/), `make signoff` (every level from RTL to GDS, the full sign-off runs and
 the project's reports, hours, not run in CI), `make reports`, `make reports-selftest` and
 `make alwar_rx-grt-probe` (the top's global-route database timed with global-route parasitics). A
-layout repeats exactly only at the thread count it was made with: the signed-off partition was made at 12
-threads and the top's runs since rel-4 at 11, so `make signoff NUM_CORES=11 RX_NUM_CORES=12` rebuilds
-them (about six hours on this machine, from the stage times of rel-7 to rel-9).
+layout repeats exactly only at the thread count it was made with: rel-11's partition was made at 6
+threads and the top's runs since rel-4 at 11, so `make signoff NUM_CORES=11 RX_NUM_CORES=6` rebuilds
+them (about five hours on this machine, from the stage times of rel-11 and rel-12).
 `python3 model/rx_channel_model.py` and `python3 model/gather_model.py` run the
 models' self-tests; `model/gen_partition_cases.py` and `model/gen_top_cases.py` rewrite tests/cases/.
 
