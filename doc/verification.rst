@@ -522,8 +522,9 @@ Top results
 The figures below come from ``signoff run signoff/alwar_rx.toml --only
 lock,design,bench,coverage,mutants -j 4`` on the RTL and bench of commit 69b99db,
 with ``rejoin`` as that commit has it (run top-function-12b). Its RTL is the one rel-12's top was laid
-out from. The stricter place check of ``rejoin`` described below came after that run and was run with
-design and bench only.
+out from. The stricter place check of ``rejoin`` described below came after that run. The same checks
+on commit c32eccf, which has it, in the CI trial there (8 jobs) gave the same figures, with 50.3 s of
+simulation and the same two survivors.
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +572,8 @@ leaves the mutant no cycle to pop in. It can only pop early when a member that i
 back the group pops, that is when such a lane sits behind every settled lane while another lane is in
 its first 64 cycles, and a rejoined lane brings a backlog, so no run reaches that. The stricter check of
 ``rejoin`` above passes on the unmutated RTL (``signoff run signoff/alwar_rx.toml --only design,bench
--j 1``: design 14 of 14, bench 18 of 18, the eleven runs in 54 s, ``rejoin`` 50 records) and was not
-run against this mutant. It fails on a copy of ``rtl/`` with the catch-up pops switched off, at the
+-j 1``: design 14 of 14, bench 18 of 18, the eleven runs in 54 s, ``rejoin`` 50 records), and the
+mutant still survives it in the mutant run of the CI trial on c32eccf. It fails on a copy of ``rtl/`` with the catch-up pops switched off, at the
 first rejoin, where the one sample of slack would have let it pass: "lane 1 rejoined with its sample
 captured 10.0 ns before the latest lane's, not 0.0 ns".
 
@@ -782,8 +783,9 @@ of every vector with 16-bit components (``model/phase_search.py -32768 32768``, 
 units at (-3352, -2771), so the bound holds only for the sample it draws. The specification gives the
 searched bounds.
 
-It ends with ``CI PASS`` or ``CI FAIL``. On a clean clone of commit 63b335d with an empty HOME and
-four cores it gave ``CI PASS`` in 2,665 s, the top bench at the three depths included.
+It ends with ``CI PASS`` or ``CI FAIL``. On a clean clone of commit c32eccf with an empty HOME and
+four cores it gave ``CI PASS`` in 2,143 s, the top bench at the three depths and the mutant runs with
+the stricter ``rejoin`` included.
 ``gatesim``, the project's reports with their self-test and the views are not part of CI. They run in
 ``make signoff``.
 

@@ -66,10 +66,10 @@ branches 138 of 138, mutants 29 of 30 and 18 of 20 (rx-function-11, ae4f81e); to
 (49.7 s), lines 99.2%, branches 98.6%, mutants 30 of 30 and 18 of 20 (top-function-12b, 69b99db);
 `make bench-depth` 12 of 12 runs (704c51b). After that run `rejoin` was made stricter (merge 4a103f0): where a rejoined lane's clock leads
 the latest lane by less than a core cycle it must come back at exactly the place the catch-up rule
-leaves; design and bench pass with it (18 of 18).
+leaves. The CI trial on c32eccf, which has it, gave the same bench, coverage and mutant figures.
 
 CI: `bash .ci/run` on a clean clone with an empty HOME (4 cores, beside the runs): CI PASS on
-63b335d in 2,665 s, the first trial with `make bench-depth` in it.
+c32eccf in 2,143 s, with `make bench-depth` and the stricter `rejoin` (and on 63b335d in 2,665 s).
 
 Open work:
 
@@ -161,7 +161,7 @@ netlists and the flow's extraction of each level.
 | Lane window | slack >= 0 at both corners, spread <= 0.5 ns, insertion <= 3.5 ns | setup +0.792 to +0.942 ns and hold +0.819 to +0.943 ns at slow, +1.056 to +1.124 and +1.167 to +1.216 ns at fast; spread at most 0.365 ns; insertion at most 2.306 ns | rel-12 (project report) |
 | core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat, flops only | insertion 4.389 ns, skew 0.458 ns at slow (2.023 and 0.175 ns at fast); by part 0.240 ns inside a partition (0.35), 0.036 ns branch mismatch (0.10), the top's registers 0.180 ns outside the partitions' span (0.25) | rel-12 (project report) |
 | Result pin spread <= 0.6 ns | both edges | 0.534 ns slow, 0.465 ns fast | rel-12 (project report) |
-| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.119% VDD, 0.152% VSS (project report of sign-off's ir); top VDD 1.39%, VSS 1.45% (sign-off's ir check) | rel-11, rel-12 |
+| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.119% VDD, 0.152% VSS (project report of sign-off's ir); top VDD 1.386%, VSS 1.448% (sign-off's ir check); totals 1.505% and 1.600% (project report) | rel-11, rel-12 |
 | DRC, LVS | clean | partition DRC 3 of 3, LVS 10 of 10; top DRC 3 of 3 with the density deck, LVS 28 of 28 | rel-11, rel-12 |
 | Partition grid | Metal5 and TopMetal1 | Metal5 straps across the TopMetal1 straps; grid 7 of 7 | rel-11 |
 | Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | rel-12 (project report) |
@@ -169,7 +169,7 @@ netlists and the flow's extraction of each level.
 | Partition utilization | 53% | 56.1% by sign-off's count with taps and fill | rel-11 |
 | Cells, partition | about 16,000 | 33,956 synthesized (27,713 logic cells) | rel-11 |
 | Power | (for information) | 281.43 mW with the four partitions (54.82 mW each) | rel-12 |
-| Hand-off views | every view read back | 20 of 20 | rel-6 (rel-1 from a clean clone); not made from rel-11 and rel-12 |
+| Hand-off views | every view read back | 20 of 20 (`make views`) | rel-11 and rel-12 (checkout at 69b99db, dirty only in runs/signoff.csv) |
 
 The die outline follows from the partition outline (1,760.16 x 680.4 um at 53% utilization), the
 pad rows and the 1.6:1 ratio (doc/spec.rst, floorplan).
