@@ -33,7 +33,7 @@ detailed route             49 min      with the pre-route repair and the antenna
                                        3,199,573 um, 0 antenna violations after one round
 final                      12 min      reports, GDS, chip GDS, clock reports
 first closing sign-off     10 min      ``--only`` the closing checks, 4 jobs
-each closing round         about 35 min  with its timing run
+closing rounds             43, 20, 18  minutes, each with its timing run or parasitics check
 =========================  ==========  ===============================================================
 
 Before the closing rounds

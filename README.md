@@ -86,7 +86,7 @@ Open work:
   the parasitics of the layout before the round (runs/alwar_rx/release10.rst).
 - A release from a clean clone in one piece (about five hours at 11 threads for the top and 6 for
   the partition: rel-11's partition flow took about 1 h 45 min, rel-12's top 1 h 30 min to its
-  routed layout and about 35 min for each closing round, the top's full sign-off about 1 h 40 min).
+  routed layout and 18 to 43 min for each closing round, the top's full sign-off about 1 h 40 min).
   Note that scripts/stage.py counts the whole design description (designs/NAME.json), the bench's
   run list included, among the synthesis stage's inputs.
 - Bank write data: the specification's reach of about 100 um per bank path is not met (the
