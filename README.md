@@ -13,7 +13,8 @@ DDR result port. Registers, the map and the error terms load over SPI.
 
 The block in the Release 1.0 layout (runs/alwar_rx/release1.rst): the pad ring with its bond pads
 (supply pads pink), the four partitions (south in R0, north mirrored), the four accumulation banks, the
-map and the two error-term memories in the middle band. runs/alwar_rx/route.png shows the routed layout.
+map and the two error-term memories in the middle band. runs/alwar_rx/route.png shows that routed layout,
+and runs/alwar_rx/rel12_route.png the latest one (rel-12).
 
 ## Status
 
