@@ -418,7 +418,8 @@ of those bits.
      - result_underflow
      - the result port had no word for a record in progress
 
-An event in the same cycle as a clear of its bit sets the bit, so no event is lost.
+An event in the same cycle as a clear of its bit, or later, sets the bit, and one in the two cycles before
+it may or may not.
 
 .. list-table:: STATE
    :header-rows: 1
@@ -743,9 +744,12 @@ below is high, and the event takes effect in the cycle from edge *n* to edge *n*
    * - start or stop by a CONTROL write
      - SCLK high after the last rising SCLK edge of the data
      - 4
-   * - any other register write, a STATUS clear included
+   * - any other register write
      - SCLK high after the last rising SCLK edge of the data
      - 4
+   * - a STATUS clear
+     - SCLK high after the last rising SCLK edge of the data
+     - 3
    * - write step of a map write
      - SCLK high after the last rising SCLK edge of the item
      - 7
