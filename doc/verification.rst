@@ -549,8 +549,10 @@ simulation and the same two survivors.
      - 22 of 22 items in rel-12's full sign-off (the same RTL and bench, on the synthesized and on the
        routed netlist)
    * - random starts
-     - not run on this RTL. They last ran on RTL a2c8d35 (every run from zeros, all ones and random
-       states, 82 runs)
+     - every run passes from zeros, from all ones and from random states with seeds 1 to 6
+       (``+verilator+rand+reset+2 +verilator+seed+N``), 88 runs on the bench and RTL of commit
+       e8d25bb, with the bench that ``signoff run --only lock,design,bench`` built (run
+       random-starts-13)
 
 On the same RTL with the earlier ``rejoin`` (commit 704c51b, run top-function-12a) the mutant run left
 two more survivors in the catch-up, ``joined[3]`` stuck at 1 in
@@ -813,13 +815,11 @@ What is not covered or not run
   on the routed netlist, with the cells from Liberty and no delays. No run with back-annotated delays
   was made at either level. At the top ``gatesim`` passed on the present RTL in rel-12's full sign-off,
   with the bench before ``rejoin``'s exact place check.
-- The top bench was run from random start states on RTL a2c8d35 only, and never with ``start_write``.
 - The stop's release of the map with two finished records (at most 4,500 cycles in the interface) was
   derived and not reached in simulation. In the bench every stop had at most one finished record, and
   a scratch copy of the bench with a monitor on internal signals saw the map unlocked at most 1,877
   cycles after a stop (24 stops over the eight runs).
-- At the top one mutant of the catch-up survives (see `Top results`_), and the random starts have not
-  been run on the present RTL.
+- At the top one mutant of the catch-up survives (see `Top results`_).
 - ``make bench-depth`` runs only ``map_limit``, ``start_reset``, ``workload``, ``phases``, ``lanes`` and
   ``long`` at depths 4 and 8. ``tables`` would fail there, because its broken map breaks the rule only
   at depth 2.

@@ -953,6 +953,31 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - -
      - -
      - doc/verification.rst
+   * - random-starts-13
+     - alwar_rx
+     - e8d25bb
+     - the top bench built by ``signoff run --only lock,design,bench`` (bench 18 of 18), each of its 11
+       runs from zeros, all ones and random states with seeds 1 to 6: 88 runs, all ``BENCH PASS``
+       (399 s of simulation)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - doc/verification.rst
+   * - routing-retry-13
+     - alwar_rx
+     - rel-12's layout
+     - ``signoff run signoff/alwar_rx.toml --only routing`` (signoff 1.6d): routing 5 of 6, top_layer
+       open on the same 103 bond pads (signoff/pending)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff/pending
    * - rel-12 (top)
      - alwar_rx
      - 4b96378 (rel-11's checkout with its partition, 11 threads); sign-off on 69b99db's checkout

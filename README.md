@@ -65,7 +65,8 @@ test that fails on the RTL before its repair and passes after it:
 Verification on main's RTL (doc/verification.rst): partition bench 14 of 14, lines 250 of 250,
 branches 138 of 138, mutants 29 of 30 and 18 of 20 (rx-function-11, ae4f81e); top bench 18 of 18
 (49.7 s), lines 99.2%, branches 98.6%, mutants 30 of 30 and 18 of 20 (top-function-12b, 69b99db);
-`make bench-depth` 12 of 12 runs (704c51b). After that run `rejoin` was made stricter (merge 4a103f0): where a rejoined lane's clock leads
+`make bench-depth` 12 of 12 runs (704c51b); the top bench from zeros, all ones and six random
+start states, 88 runs, all pass (random-starts-13, e8d25bb). After that run `rejoin` was made stricter (merge 4a103f0): where a rejoined lane's clock leads
 the latest lane by less than a core cycle it must come back at exactly the place the catch-up rule
 leaves. The CI trial on c32eccf, which has it, gave the same bench, coverage and mutant figures.
 
@@ -79,7 +80,6 @@ Open work:
   passes `rejoin` with every lane at its exact place, because a group pop always takes the cycle
   it would pop in, except when a lane still catching up holds back the group pops while another
   lane catches up, which no run reaches (doc/verification.rst, top results).
-- The top bench's runs from random start states last ran on RTL a2c8d35.
 - Antenna diodes at the partitions' inputs come out of the top's closing rounds over the slew limit
   until the second round puts repeaters on their net (rel-8, rel-10, rel-12), so the top needs at
   least two rounds.
@@ -97,7 +97,7 @@ Open work:
 - The clock pre-route's own global route reports vertical congestion at the result FIFO's gated
   clocks (usage 315 against 30 on one edge, exp13); not yet read further.
 - The `routing:top_layer` 'tool:' row (the 103 bond pads on TopMetal2). Tried again on rel-12's first closing
-  and full sign-off runs: unchanged. Standing in: sign-off's routed wire length on TopMetal2 is 0 um.
+  and full sign-off runs, and with `--only routing` on rel-12's database (routing-retry-13): unchanged. Standing in: sign-off's routed wire length on TopMetal2 is 0 um.
 
 Trial and probe scripts kept under runs/ (runs/alwar_rx/scan_enable_sta.tcl, bank_rows7.tcl,
 clock_detour1/ and bank_add1/) are outside the build and CI. Each belongs to the run record beside
