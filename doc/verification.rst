@@ -577,6 +577,30 @@ mutant still survives it in the mutant run of the CI trial on c32eccf. It fails 
 first rejoin, where the one sample of slack would have let it pass: "lane 1 rejoined with its sample
 captured 10.0 ns before the latest lane's, not 0.0 ns".
 
+The mutant was then compared with the RTL of commit 20fc48e in a probing simulation that ran two copies
+of the pop control side by side, each with four copies of the partition's reset handshake and lane
+FIFO (the FFT left out) on the same lane clocks, and compared ``lane_pop`` in every cycle and each
+lane's popped sample after every episode. Its files are not in the repository. It covered rejoins of
+every subset of lanes at random phases, lane clocks stopped in reset and started again up to 120 cycles
+after the release, LANES bits held for about one SPI frame or for as few as two cycles, and bring-ups
+with the clocks started up to 600 ns apart (40,000 episodes). ``lane_pop`` never differed and no
+popped sample moved. A lane clock paused for 20 to 60 ns outside reset, which the interface does not
+allow, moved a popped sample in 219 of 800 episodes, so the comparison does see such a change. We
+traced why. With every lane clock at 10 ns, a settled lane's credit can only fall in the cycle after
+its own missing ``lane_ready``, so a lead in the cycle before a free cycle has already lasted four
+cycles whenever the free cycle comes from a settled lane, and the RTL pops there too.
+
+That argument fails in one legal case, so the reading above is incomplete. The lanes are released
+with their clocks stopped, the clocks start a frame later, one lane joins after the first has settled,
+and a LANES write resets the first lane inside that lane's 64 cycles. A lane that still catches up can
+then sit behind the settled ones. In 9,000 such bring-ups the mutant popped in other cycles than the
+RTL (24 cycles in all), but the number of catch-up pops and every popped sample were the same, and
+those pops fall in the lane's masked catch-up window, so no run can see them. No input was found that
+changes the chip's output. A proof was attempted in SymbiYosys as a miter of the pop control alone,
+but it cannot hold as stated, because the mutant is not equal to the RTL cycle for cycle in that case.
+A proof would have to compare the catch-up pops of each lane at the end of its window, which was not
+done, so the mutant stays a survivor.
+
 The RTL batch (commit ffd21af, run rtl-batch-6) splits the rotation's sums, shortens the interval
 control's decisions and gives a start that meets a map write its present outcome. It ran ``signoff run
 signoff/alwar_rx.toml --only design,bench`` into a scratch folder, with the bench carrying the new
