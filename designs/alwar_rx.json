@@ -100,6 +100,7 @@
       "+test=long",
       "+test=start_write",
       "+test=rejoin",
+      "+test=catch_up",
       "+test=overflow",
       "+test=restart_tags"
     ]

@@ -2042,6 +2042,60 @@ module alwar_rx_tb;
     expect_status(32'd0, 32'h007F_FFFF, "rejoin run end");
   endtask
 
+  // A LANES write that starts on a rising core_clk edge sets its bits at the core edge 743 cycles later
+  localparam real LANES_WRITE_NS = 5572.5;
+
+  // Two lanes catch up at once while the only settled lane still holds its bring-up backlog. Every lane
+  // is released with its clock stopped. Lane 2 starts while lane 3 alone is joined, so it joins unsettled
+  // and keeps its backlog. Lanes 0 and 1 start once both have settled, and a LANES write resets lane 3
+  // between their joins, before either has led it for four cycles. Lane 2 is then the only settled member
+  // and lane 0, which sits behind it, is the lane that holds back the group pops. Lane 1 leads lane 2 in
+  // the two cycles before each free cycle and never in four, so the catch-up rule takes no sample from it
+  // and it stays 4.7 ns ahead of lane 2. Lane 0 settles too late in lane 1's window to be led for four
+  // cycles. A catch-up pop after a lead of one cycle would put lane 1 behind lane 2.
+  task automatic run_catch_up();
+    logic [3:0] all;
+    real        first_edge [4];
+    int         reset_cycles;
+    real        write_ns;
+    real        reset_ns;
+    real        start_ns;
+    all = 4'hF;
+    first_edge = '{751.2, 791.2, 115.9, 0.1};
+    reset_cycles = 118;
+    power_up();
+    load_map({TOP_CASES, "map.hex"});
+    configure(8, 3, 72, CONTROL_RAW, all);
+    #1us;
+
+    // first edges in ns from the core edge reset_cycles before the one that resets lane 3
+    @(posedge core_clk);
+    write_ns = $realtime;
+    reset_ns = write_ns + LANES_WRITE_NS;
+    start_ns = reset_ns - reset_cycles * period_ns;
+    for (int c = 0; c < 4; c++)
+      fork
+        automatic int lane = c;
+        begin
+          #(start_ns + first_edge[lane] - 5.0 - $realtime);
+          lane_start(lane, 0.0);
+        end
+      join_none
+    set_lanes(all, 4'b1000);
+    #5us;
+
+    clear_status();
+    start_acquisition();
+    next_record(80);
+    check_record(FIND, 4'b0111, 8'd0, 8'd0, 1'b0);
+    check_catch_up(1, 4'b0100, "lane 1 caught up against lane 2 alone");
+    next_record(40);
+    check_record(KNOWN, 4'b0111, 8'd0, 8'd0, 1'b0);
+    stop_acquisition();
+    drain(KNOWN, 4'b0111);
+    expect_status(32'd0, 32'h007F_FFFF, "catch_up run end");
+  endtask
+
   // a lane clock stops in mid-interval, and the host resets that lane 3 us later
   task automatic stall_lane(input int lane, input string what);
     logic [3:0]  all;
@@ -2629,6 +2683,7 @@ module alwar_rx_tb;
       "long":     run_long();
       "start_write": run_start_write();
       "rejoin":   run_rejoin();
+      "catch_up": run_catch_up();
       "overflow": run_overflow();
       "restart_tags": run_restart_tags();
       "map_limit": run_map_limit();
