@@ -596,12 +596,31 @@ That argument fails in one legal case, so the reading above is incomplete. The l
 with their clocks stopped, the clocks start a frame later, one lane joins after the first has settled,
 and a LANES write resets the first lane inside that lane's 64 cycles. A lane that still catches up can
 then sit behind the settled ones. In 9,000 such bring-ups the mutant popped in other cycles than the
-RTL (24 cycles in all), but the number of catch-up pops and every popped sample were the same, and
-those pops fall in the lane's masked catch-up window, so no run can see them. No input was found that
-changes the chip's output. A proof was attempted in SymbiYosys as a miter of the pop control alone,
-but it cannot hold as stated, because the mutant is not equal to the RTL cycle for cycle in that case.
-A proof would have to compare the catch-up pops of each lane at the end of its window, which was not
-done, so the mutant stays a survivor.
+RTL (24 cycles in all), but the number of catch-up pops and every popped sample were the same. A proof
+was attempted in SymbiYosys as a miter of the pop control alone, but it cannot hold as stated, because
+the mutant is not equal to the RTL cycle for cycle in that case.
+
+With two lanes catching up at once the mutant does change the output. The same probing simulation, on
+the RTL of commit 29ba8ec, released the lanes with their clocks stopped and started a second lane 60 to
+300 ns after the first, so that it joined while the first was unsettled and kept its bring-up backlog.
+Two more lanes started once both had settled, and a LANES write reset the first lane around their joins.
+In 61 of 3,000 draws of the start times and the write's cycle the mutant left a lane one sample away
+from where the RTL left it. In these draws the lane that kept its backlog is the only settled member,
+one new lane sits behind it and holds back the group pops, and the other leads it only in the two
+cycles before each free cycle. The RTL never pops that lane, while the mutant pops it once, so its
+sample ends up captured after the settled lane's. The top bench's ``catch_up`` run replays one draw.
+The first edges come 0.1, 115.9, 751.2 and 791.2 ns after a core edge (lanes 3, 2, 0 and 1), and
+lane 3's reset bit is set 118 core cycles after that edge. The LANES write's latency of 743 core
+cycles was read from a probing copy of the bench. The run asks that lane 1's sample be captured 4.7 ns
+before lane 2's, the place the rule leaves against lane 2 alone, and that two records of lanes 0 to 2 be
+exact. With the mutant applied by hand to a copy of ``rtl/`` and built with the commands of ``make
+bench-depth``, it fails with "lane 1 caught up against lane 2 alone: lane 1 rejoined with its sample
+captured -5.3 ns before the latest lane's, not 4.7 ns". The unmutated RTL passes with the write moved
+from 8 core cycles earlier to 4 later and with any one start moved by up to 1 ns. The mutant fails from
+5 cycles earlier to 4 later and at 15 of the 16 start moves. It passes with lane 2 started 1 ns earlier,
+where the RTL also pops lane 1 once. On commit aee1d61, ``signoff run signoff/alwar_rx.toml --only
+lock,design,bench -j 1`` gave bench 19 of 19, the twelve runs in 47 s and ``catch_up`` in 1.3 s.
+``gatesim`` has not run ``catch_up``.
 
 The RTL batch (commit ffd21af, run rtl-batch-6) splits the rotation's sums, shortens the interval
 control's decisions and gives a start that meets a map write its present outcome. It ran ``signoff run
