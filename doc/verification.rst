@@ -862,7 +862,8 @@ What is not covered or not run
   derived and not reached in simulation. In the bench every stop had at most one finished record, and
   a scratch copy of the bench with a monitor on internal signals saw the map unlocked at most 1,877
   cycles after a stop (24 stops over the eight runs).
-- At the top one mutant of the catch-up survives (see `Top results`_).
+- At the top one mutant of the catch-up survived the last mutant run. ``catch_up`` catches it by hand, and
+  no mutant run has confirmed that yet (see `Top results`_).
 - ``make bench-depth`` runs only ``map_limit``, ``start_reset``, ``workload``, ``phases``, ``lanes`` and
   ``long`` at depths 4 and 8. ``tables`` would fail there, because its broken map breaks the rule only
   at depth 2.

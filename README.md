@@ -76,10 +76,10 @@ c32eccf in 2,143 s, with `make bench-depth` and the stricter `rejoin` (and on 63
 Open work:
 
 - The mutant of the pop control's catch-up at `lane_pop_control.sv:126` (the lead condition in the
-  restart of `ahead_count` stuck at 0) survives the top bench. With it a lead of a single cycle is popped at once. Applied by hand it
-  passes `rejoin` with every lane at its exact place, because a group pop always takes the cycle
-  it would pop in, except when a lane still catching up holds back the group pops while another
-  lane catches up, which no run reaches (doc/verification.rst, top results).
+  restart of `ahead_count` stuck at 0) survived the last mutant run. The top bench's `catch_up` run,
+  in which a lane that still catches up holds back the group pops while another catches up, fails on
+  it when it is applied by hand. A mutant run with `catch_up` is still to confirm it
+  (doc/verification.rst, top results).
 - Antenna diodes at the partitions' inputs come out of the top's closing rounds over the slew limit
   until the second round puts repeaters on their net (rel-8, rel-10, rel-12), so the top needs at
   least two rounds.
