@@ -2046,54 +2046,82 @@ module alwar_rx_tb;
   localparam real LANES_WRITE_NS = 5572.5;
 
   // Two lanes catch up at once while the only settled lane still holds its bring-up backlog. Every lane
-  // is released with its clock stopped. Lane 2 starts while lane 3 alone is joined, so it joins unsettled
-  // and keeps its backlog. Lanes 0 and 1 start once both have settled, and a LANES write resets lane 3
-  // between their joins, before either has led it for four cycles. Lane 2 is then the only settled member
-  // and lane 0, which sits behind it, is the lane that holds back the group pops. Lane 1 leads lane 2 in
-  // the two cycles before each free cycle and never in four, so the catch-up rule takes no sample from it
-  // and it stays 4.7 ns ahead of lane 2. Lane 0 settles too late in lane 1's window to be led for four
-  // cycles. A catch-up pop after a lead of one cycle would put lane 1 behind lane 2.
+  // is released with its clock stopped. The backlog lane starts while the first lane alone is joined, so
+  // it joins unsettled and keeps its backlog. The late and the leading lane start once both have settled,
+  // and a LANES write resets the first lane between their joins, before either has led it for four
+  // cycles. The backlog lane is then the only settled member and the late lane, which sits behind it, holds
+  // back the group pops. The leading lane leads the backlog lane in the two cycles before each free cycle
+  // and never in four, so the catch-up rule takes no sample from it and it stays 4.7 ns ahead. The late
+  // lane settles too late in the leading lane's window to be led for four cycles. A catch-up pop after a
+  // lead of one cycle would put the leading lane behind the backlog lane.
+  // The roles move round the four lanes, since a fault may sit in one lane's logic only.
   task automatic run_catch_up();
-    logic [3:0] all;
-    real        first_edge [4];
-    int         reset_cycles;
-    real        write_ns;
-    real        reset_ns;
-    real        start_ns;
+    logic [3:0]  all;
+    logic [3:0]  present;
+    logic [31:0] mask;
+    int          first_lane;
+    int          backlog_lane;
+    int          late_lane;
+    int          leading_lane;
+    int          start_order [4];
+    real         first_edge [4];
+    int          reset_cycles;
+    real         write_ns;
+    real         reset_ns;
+    real         start_ns;
+    string       what;
     all = 4'hF;
-    first_edge = '{751.2, 791.2, 115.9, 0.1};
     reset_cycles = 118;
-    power_up();
-    load_map({TOP_CASES, "map.hex"});
-    configure(8, 3, 72, CONTROL_RAW, all);
-    #1us;
+    for (int turn = 0; turn < 4; turn++) begin
+      first_lane = (3 + turn) % 4;
+      backlog_lane = (2 + turn) % 4;
+      late_lane = turn;
+      leading_lane = (1 + turn) % 4;
+      start_order = '{first_lane, backlog_lane, late_lane, leading_lane};
+      first_edge = '{0.1, 115.9, 751.2, 791.2};
+      present = all & ~(4'd1 << first_lane);
+      what = $sformatf("lane %0d caught up against lane %0d alone", leading_lane, backlog_lane);
 
-    // first edges in ns from the core edge reset_cycles before the one that resets lane 3
-    @(posedge core_clk);
-    write_ns = $realtime;
-    reset_ns = write_ns + LANES_WRITE_NS;
-    start_ns = reset_ns - reset_cycles * period_ns;
-    for (int c = 0; c < 4; c++)
+      if (turn == 0) begin
+        power_up();
+      end else begin
+        for (int c = 0; c < 4; c++)
+          lane_stop(c);
+        #1us;
+        chip_reset(RESET_CYCLES, 0.5);
+        // the map is cleared after reset before SPI reaches it
+        #(300 * period_ns);
+      end
+      load_map({TOP_CASES, "map.hex"});
+      configure(8, 3, 72, CONTROL_RAW, all);
+      #1us;
+
+      // first edges in ns from the core edge reset_cycles before the one that resets the first lane
+      @(posedge core_clk);
+      write_ns = $realtime;
+      reset_ns = write_ns + LANES_WRITE_NS;
+      start_ns = reset_ns - reset_cycles * period_ns;
       fork
-        automatic int lane = c;
-        begin
-          #(start_ns + first_edge[lane] - 5.0 - $realtime);
-          lane_start(lane, 0.0);
+        for (int i = 0; i < 4; i++) begin
+          #(start_ns + first_edge[i] - 5.0 - $realtime);
+          lane_start(start_order[i], 0.0);
         end
       join_none
-    set_lanes(all, 4'b1000);
-    #5us;
+      set_lanes(all, 4'd1 << first_lane);
+      #5us;
 
-    clear_status();
-    start_acquisition();
-    next_record(80);
-    check_record(FIND, 4'b0111, 8'd0, 8'd0, 1'b0);
-    check_catch_up(1, 4'b0100, "lane 1 caught up against lane 2 alone");
-    next_record(40);
-    check_record(KNOWN, 4'b0111, 8'd0, 8'd0, 1'b0);
-    stop_acquisition();
-    drain(KNOWN, 4'b0111);
-    expect_status(32'd0, 32'h007F_FFFF, "catch_up run end");
+      clear_status();
+      start_acquisition();
+      next_record(80);
+      check_record(FIND, present, 8'd0, 8'd0, 1'b0);
+      check_catch_up(leading_lane, 4'd1 << backlog_lane, what);
+      next_record(40);
+      check_record(KNOWN, present, 8'd0, 8'd0, 1'b0);
+      stop_acquisition();
+      drain(KNOWN, present);
+      mask = 32'h007F_FFFF & ~(32'(first_lane == 0) << STATUS_ROTATION_SKIPPED);
+      expect_status(32'd0, mask, {what, ", at the end"});
+    end
   endtask
 
   // a lane clock stops in mid-interval, and the host resets that lane 3 us later
