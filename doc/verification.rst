@@ -263,6 +263,18 @@ by as many dropped ones).
        were not reset by less than one core cycle, it must be back at exactly the place that the
        catch-up rule leaves (below). The other lanes keep their offsets
      - R8, lane reset, catch-up pops
+   * - ``catch_up``
+     - Four turns, each after a chip reset with every lane released and its clock stopped, and each
+       lane in turn the leading lane. The first lane's clock starts first and the backlog lane's
+       115.8 ns later, so the backlog lane joins while the first is unsettled and keeps its bring-up
+       backlog. The late and the leading lane start once both have settled, and a LANES write resets
+       the first lane between their joins, so that the backlog lane is the only settled member, the
+       late lane sits behind it and holds back the group pops, and the leading lane leads it only in
+       the two cycles before each free cycle. The leading lane's sample must then be captured exactly
+       4.7 ns before the backlog lane's, where the catch-up rule leaves it, two records of the other
+       three lanes must be exact, and STATUS must read 0 at the end (rotation_skipped allowed when
+       lane 0 is the first lane)
+     - lane reset, catch-up pops
    * - ``overflow``
      - Lane 0's clock stops in mid-interval, then again after it has rejoined, then lane 2's. 3 us after
        each stop the host sets the stopped lane's reset bit. STATUS must then show the stopped lane's
@@ -565,62 +577,33 @@ its offset to lane 0" and the count on "lane 2 rejoined -2 samples from its offs
 mutant run on 69b99db caught both.
 
 The survivor of the mutant run on 69b99db in the catch-up, ``lane_pop_control.sv:126`` with
-``~catch_up[lane] | ~ahead_q[lane] | catch_pop[lane]`` stuck at 0 in the logic of ``ahead_count``, is
-not caught. With it the count restarts only after a catch-up pop, so a lead of a single cycle is popped
-at once. Applied by hand to a copy of ``rtl/`` and built with the commands of ``make bench-depth`` at
-depth 2, it passed ``rejoin`` with every rejoined lane at 0 samples, as the unmutated RTL does. A lead of
-one cycle over the latest settled lane is followed by that lane's credit and so by a group pop, which
-leaves the mutant no cycle to pop in. It can only pop early when a member that is still catching up holds
-back the group pops, that is when such a lane sits behind every settled lane while another lane is in
-its first 64 cycles, and a rejoined lane brings a backlog, so no run reaches that. The stricter check of
-``rejoin`` above passes on the unmutated RTL (``signoff run signoff/alwar_rx.toml --only design,bench
--j 1``: design 14 of 14, bench 18 of 18, the eleven runs in 54 s, ``rejoin`` 50 records), and the
-mutant still survives it in the mutant run of the CI trial on c32eccf. It fails on a copy of ``rtl/`` with the catch-up pops switched off, at the
-first rejoin, where the one sample of slack would have let it pass: "lane 1 rejoined with its sample
-captured 10.0 ns before the latest lane's, not 0.0 ns".
+``~catch_up[lane] | ~ahead_q[lane] | catch_pop[lane]`` stuck at 0 in the logic of ``ahead_count``, makes
+the count restart only after a catch-up pop, so a lead of a single cycle is popped at once. Sign-off
+draws it in one lane's logic, lane 2's in this draw. In a rejoin or a bring-up such a lead is nearly
+always followed by the settled lane's credit and so by a group pop, which leaves the mutant no cycle to
+pop in. ``rejoin`` therefore passes on it, and a probing simulation of two copies of the pop control
+side by side (RTL of 20fc48e, each with four copies of the partition's reset handshake and lane FIFO,
+files not in the repository) saw no popped sample move over 40,000 rejoins and bring-ups. The mutant
+changes the output when two lanes catch up at once against a settled lane that kept its bring-up
+backlog. One new lane then sits behind it and holds back the group pops, and the other leads it only in
+the two cycles before each free cycle, which the RTL never takes and the mutant takes once. The same
+probing simulation found such starts in 61 of 3,000 random draws (RTL of 29ba8ec).
 
-The mutant was then compared with the RTL of commit 20fc48e in a probing simulation that ran two copies
-of the pop control side by side, each with four copies of the partition's reset handshake and lane
-FIFO (the FFT left out) on the same lane clocks, and compared ``lane_pop`` in every cycle and each
-lane's popped sample after every episode. Its files are not in the repository. It covered rejoins of
-every subset of lanes at random phases, lane clocks stopped in reset and started again up to 120 cycles
-after the release, LANES bits held for about one SPI frame or for as few as two cycles, and bring-ups
-with the clocks started up to 600 ns apart (40,000 episodes). ``lane_pop`` never differed and no
-popped sample moved. A lane clock paused for 20 to 60 ns outside reset, which the interface does not
-allow, moved a popped sample in 219 of 800 episodes, so the comparison does see such a change. We
-traced why. With every lane clock at 10 ns, a settled lane's credit can only fall in the cycle after
-its own missing ``lane_ready``, so a lead in the cycle before a free cycle has already lasted four
-cycles whenever the free cycle comes from a settled lane, and the RTL pops there too.
+``catch_up`` replays one draw in four turns, each lane in turn the leading lane. The first edges come
+0.1, 115.9, 751.2 and 791.2 ns after a core edge for the first, the backlog, the late and the leading
+lane, and the first lane's reset bit is set 118 core cycles after that edge. The LANES write's latency
+of 743 core cycles was read from a probing copy of the bench. With the stuck-at applied by hand to one
+lane at a time (a copy of ``rtl/`` built with the bench's Verilator command), the RTL passes every turn
+from zeros and from all ones, and each lane's mutant fails in its own turn, for lane 2 with "lane 2
+caught up against lane 3 alone: lane 2 rejoined with its sample captured -5.3 ns before the latest
+lane's, not 4.7 ns". In the first turn the RTL passes with the write moved from 8 core cycles earlier
+to 4 later and with any one start moved by up to 1 ns, and the mutant fails from 5 cycles earlier to 4
+later and at 15 of the 16 start moves. The first version of ``catch_up`` played only lane 1's turn,
+and the mutant run of the CI trial on f6ffc76 left the survivor alive. No mutant run with the four turns has been made yet.
 
-That argument fails in one legal case, so the reading above is incomplete. The lanes are released
-with their clocks stopped, the clocks start a frame later, one lane joins after the first has settled,
-and a LANES write resets the first lane inside that lane's 64 cycles. A lane that still catches up can
-then sit behind the settled ones. In 9,000 such bring-ups the mutant popped in other cycles than the
-RTL (24 cycles in all), but the number of catch-up pops and every popped sample were the same. A proof
-was attempted in SymbiYosys as a miter of the pop control alone, but it cannot hold as stated, because
-the mutant is not equal to the RTL cycle for cycle in that case.
-
-With two lanes catching up at once the mutant does change the output. The same probing simulation, on
-the RTL of commit 29ba8ec, released the lanes with their clocks stopped and started a second lane 60 to
-300 ns after the first, so that it joined while the first was unsettled and kept its bring-up backlog.
-Two more lanes started once both had settled, and a LANES write reset the first lane around their joins.
-In 61 of 3,000 draws of the start times and the write's cycle the mutant left a lane one sample away
-from where the RTL left it. In these draws the lane that kept its backlog is the only settled member,
-one new lane sits behind it and holds back the group pops, and the other leads it only in the two
-cycles before each free cycle. The RTL never pops that lane, while the mutant pops it once, so its
-sample ends up captured after the settled lane's. The top bench's ``catch_up`` run replays one draw.
-The first edges come 0.1, 115.9, 751.2 and 791.2 ns after a core edge (lanes 3, 2, 0 and 1), and
-lane 3's reset bit is set 118 core cycles after that edge. The LANES write's latency of 743 core
-cycles was read from a probing copy of the bench. The run asks that lane 1's sample be captured 4.7 ns
-before lane 2's, the place the rule leaves against lane 2 alone, and that two records of lanes 0 to 2 be
-exact. With the mutant applied by hand to a copy of ``rtl/`` and built with the commands of ``make
-bench-depth``, it fails with "lane 1 caught up against lane 2 alone: lane 1 rejoined with its sample
-captured -5.3 ns before the latest lane's, not 4.7 ns". The unmutated RTL passes with the write moved
-from 8 core cycles earlier to 4 later and with any one start moved by up to 1 ns. The mutant fails from
-5 cycles earlier to 4 later and at 15 of the 16 start moves. It passes with lane 2 started 1 ns earlier,
-where the RTL also pops lane 1 once. On commit aee1d61, ``signoff run signoff/alwar_rx.toml --only
-lock,design,bench -j 1`` gave bench 19 of 19, the twelve runs in 47 s and ``catch_up`` in 1.3 s.
-``gatesim`` has not run ``catch_up``.
+The stricter check of ``rejoin`` fails on a copy of ``rtl/`` with the catch-up pops switched off, at
+the first rejoin, where the one sample of slack would have let it pass: "lane 1 rejoined with its
+sample captured 10.0 ns before the latest lane's, not 0.0 ns". ``gatesim`` has not run ``catch_up``.
 
 The RTL batch (commit ffd21af, run rtl-batch-6) splits the rotation's sums, shortens the interval
 control's decisions and gives a start that meets a map write its present outcome. It ran ``signoff run

@@ -2102,12 +2102,12 @@ module alwar_rx_tb;
       reset_ns = write_ns + LANES_WRITE_NS;
       start_ns = reset_ns - reset_cycles * period_ns;
       fork
+        set_lanes(all, 4'd1 << first_lane);
         for (int i = 0; i < 4; i++) begin
           #(start_ns + first_edge[i] - 5.0 - $realtime);
           lane_start(start_order[i], 0.0);
         end
-      join_none
-      set_lanes(all, 4'd1 << first_lane);
+      join
       #5us;
 
       clear_status();
