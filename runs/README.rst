@@ -953,6 +953,33 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - -
      - -
      - doc/verification.rst
+   * - rel-13 (both levels)
+     - rx_channel, alwar_rx
+     - 1e4bb1a (clean clone, empty build folder)
+     - ``make signoff NUM_CORES=11 RX_NUM_CORES=6 SIGNOFF_RX_JOBS=3``: every stage, two partition
+       and three top closing rounds, both full sign-offs, the project's reports; every figure equal
+       to rel-11's and rel-12's. Partition SIGNOFF PASS (29), top SIGNOFF OPEN (30 passed, routing
+       'tool:' row open). Flat timing with sign-off's extraction: setup -0.119 ns on one endpoint
+     - +0.0206 (top sign-off); -0.119 flat
+     - 0 at sign-off
+     - +0.0575 at sign-off
+     - 0
+     - 0 (router); sign-off drc 3 of 3
+     - 790,452
+     - alwar_rx/release13.rst
+   * - ci-f6ffc76
+     - both
+     - f6ffc76 (``catch_up`` of lane 1 only)
+     - CI trial, stopped after the top's function run: bench 19 of 19 (2,232 s, the bench build at
+       full optimization), mutants with lane_pop_control.sv:126 still surviving (sign-off draws it in
+       lane 2's logic)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - doc/verification.rst
    * - random-starts-13
      - alwar_rx
      - e8d25bb

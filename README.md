@@ -21,7 +21,8 @@ and runs/alwar_rx/rel12_route.png the latest one (rel-12).
 **The design is not signed off.** The latest layout is of main's design at both levels: the
 partition in rel-11 (runs/rx_channel/release11.rst) and the top in rel-12
 (runs/alwar_rx/release12.rst), laid out from commit 4b96378, whose RTL, constraints and partition
-flow are those of main. **Release 1.0 (commit b9a949b, run rel-1) stays the last release.**
+flow are those of main, and laid out again from a clean clone of 1e4bb1a as rel-13 with the same
+figures. **Release 1.0 (commit b9a949b, run rel-1) stays the last release.**
 
 - Partition `rx_channel`, rel-11: **SIGNOFF PASS** (28 checks; setup +0.180 ns, hold +0.005 ns at
   fast, 54.821 mW) in its second and third full runs on the same layout; the first had failed size,
@@ -32,9 +33,15 @@ flow are those of main. **Release 1.0 (commit b9a949b, run rel-1) stays the last
   setup met at every corner in both modes (+0.0206 ns at slow), hold met (+0.0575 ns at fast),
   electrical 19 of 19, crossings, drc 3 of 3, lvs 28 of 28, ir, gatesim 22 of 22, mutants, levels and
   goals, power 281.43 mW. runs/signoff.csv holds the figures of both levels' runs.
-- The whole run has not been made from a clean clone in one piece: rel-11's checkout built the
-  partition at f837f72 (with the closing script of b5a6b02) and was then pulled to 4b96378 for the
-  top. scripts/stage.py kept the partition's stages, whose inputs had not changed.
+- Flat timing over both levels with sign-off's extraction at each corner (the project's report in
+  rel-13) misses setup at slow by 0.119 ns on one endpoint, the chip reset's release into
+  `u_chan3`'s FFT clock gate, which sign-off's top timing through the partition's views meets. It is
+  listed in signoff/pending and not repaired yet.
+- rel-13 (runs/alwar_rx/release13.rst): a clean clone of 1e4bb1a with an empty build folder,
+  `make signoff NUM_CORES=11 RX_NUM_CORES=6 SIGNOFF_RX_JOBS=3`, rebuilt both levels in one command
+  and came back figure for figure: partition SIGNOFF PASS (29 passed, setup +0.17957 ns, hold
+  +0.005202 ns, 54.821 mW), top SIGNOFF OPEN (30 passed, only the routing 'tool:' row open, setup
+  +0.020584 ns, hold +0.057492 ns, 281.43 mW), four hours to the top's sign-off.
 
 Repairs in this layout against rel-10 (five functional faults found by chip-level simulation and
 two requirements that the constraints and the partition grid did not meet), each fault with a
@@ -75,6 +82,10 @@ c32eccf in 2,143 s, with `make bench-depth` and the stricter `rejoin` (and on 63
 
 Open work:
 
+- Flat setup at slow with sign-off's extraction: -0.119 ns from `u_reset_sync.stage2_q` to
+  `u_chan3/u_fft.u_gate.u_cell/GATE` (rel-13's project report; signoff/pending). The earlier flat
+  reports read the flow's extraction, which gave +0.085 ns on the same layout. A top closing round
+  aimed at that net (or a reset release budget in the partition that matches the top) is the repair.
 - The mutant of the pop control's catch-up at `lane_pop_control.sv:126` (the lead condition in the
   restart of `ahead_count` stuck at 0) survived the last mutant run. The top bench's `catch_up` run,
   in which a lane that still catches up holds back the group pops while another catches up, fails on
@@ -85,11 +96,8 @@ Open work:
   least two rounds.
 - The top's closing rounds' functional pass times the database that their first pass changed with
   the parasitics of the layout before the round (runs/alwar_rx/release10.rst).
-- A release from a clean clone in one piece (about five hours at 11 threads for the top and 6 for
-  the partition: rel-11's partition flow took about 1 h 45 min, rel-12's top 1 h 30 min to its
-  routed layout and 18 to 43 min for each closing round, the top's full sign-off about 1 h 40 min).
-  Note that scripts/stage.py counts the whole design description (designs/NAME.json), the bench's
-  run list included, among the synthesis stage's inputs.
+- scripts/stage.py counts the whole design description (designs/NAME.json), the bench's run list
+  included, among the synthesis stage's inputs, so a change to the run list redoes the layout.
 - Bank write data: the specification's reach of about 100 um per bank path is not met (the
   longest net from a memory to its update logic is 402 to 1,214 um at placement in rel-9b;
   runs/alwar_rx/release9.rst, runs/alwar_rx/bank_fence6.rst). The memories' clocks also arrive
@@ -146,7 +154,8 @@ Figures are of main's design, from rel-11 (the partition, commit a013e1d's RTL p
 runs/rx_channel/release11.rst) and rel-12 (the top, 4b96378, runs/alwar_rx/release12.rst), unless a
 row names another run (rel-1: Release 1.0, commit b9a949b; rel-6: commit d5bc914,
 runs/alwar_rx/release6.rst). The project's reports (scripts/reports) on rel-12 read sign-off's layout
-netlists and the flow's extraction of each level.
+netlists and the flow's extraction of each level, and on rel-13 (the same layout, `make signoff`)
+sign-off's extraction at each corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -155,7 +164,7 @@ netlists and the flow's extraction of each level.
 | Hold, partition | >= 0 at every corner | +0.005 ns (fast, both modes) | rel-11 |
 | Setup at slow, top | WNS >= 0 | +0.0206 ns (func; shift +3.593 ns) | rel-12 (after three closing rounds) |
 | Hold, top | >= 0 | met at every corner in both modes (+0.0575 ns at fast) | rel-12 |
-| Flat timing over both levels | WNS >= 0 | setup +0.085 ns func slow, hold +0.045 ns fast (shift: +3.59 ns, +0.045 ns) | rel-12 (project report, flow extraction) |
+| Flat timing over both levels | WNS >= 0 | **not met**: setup -0.119 ns func slow on one endpoint (the chip reset's release into `u_chan3`'s FFT clock gate), hold +0.005 ns fast (shift: +3.59 ns, +0.005 ns); the flow's single extraction had read +0.085 ns on the same layout (rel-12) | rel-13 (project report, sign-off's extraction per corner; signoff/pending) |
 | Throughput | no dropped frame | 0 dropped frames | top-function-12b (bench) |
 | Record time | about 2,050 cycles, goal 2,080 | 2,056 core cycles | top-function-12b (bench) |
 | Gaps at queue depths 2, 4 and 8 | none within the map rule | none in `map_limit` at each depth | depth-12 (`make bench-depth`) |
@@ -195,7 +204,7 @@ the project's reports, hours, not run in CI), `make reports`, `make reports-self
 `make alwar_rx-grt-probe` (the top's global-route database timed with global-route parasitics). A
 layout repeats exactly only at the thread count it was made with: rel-11's partition was made at 6
 threads and the top's runs since rel-4 at 11, so `make signoff NUM_CORES=11 RX_NUM_CORES=6` rebuilds
-them (about five hours on this machine, from the stage times of rel-11 and rel-12).
+them (rel-13: four hours on this machine to the top's sign-off, shared with other runs).
 `python3 model/rx_channel_model.py` and `python3 model/gather_model.py` run the
 models' self-tests; `model/gen_partition_cases.py` and `model/gen_top_cases.py` rewrite tests/cases/.
 
