@@ -532,31 +532,30 @@ Top results
 -----------
 
 The figures below come from ``signoff run signoff/alwar_rx.toml --only
-lock,design,bench,coverage,mutants -j 4`` on the RTL and bench of commit 69b99db,
-with ``rejoin`` as that commit has it (run top-function-12b). Its RTL is the one rel-12's top was laid
-out from. The stricter place check of ``rejoin`` described below came after that run. The same checks
-on commit c32eccf, which has it, in the CI trial there (8 jobs) gave the same figures, with 50.3 s of
-simulation and the same two survivors.
+lock,design,bench,coverage,mutants -j 8`` in the CI trial on commit cab89f1 (run ci-cab89f1), whose
+RTL is the one rel-12's and rel-13's top was laid out from and whose bench has ``rejoin`` with its
+exact place check and ``catch_up`` with its four turns.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Check
-     - Result on commit 69b99db
+     - Result on commit cab89f1
    * - bench
-     - 18 of 18 items, every one of the eleven runs ``BENCH PASS``, 49.7 s of simulation in all, 2,056
-       cycles a record and no frame dropped
+     - 19 of 19 items, every one of the twelve runs ``BENCH PASS``, 2,056 cycles a record and no frame
+       dropped
    * - coverage
      - 99.2 % of lines and 98.6 % of branches
    * - mutants, all
      - 30 of 30 caught
    * - mutants, control
-     - 18 of 20 caught. ``map_walk.sv:69`` survives and ``make formal`` proves it equivalent (below).
+     - 19 of 20 caught. ``map_walk.sv:69`` survives and ``make formal`` proves it equivalent (below).
        ``lane_pop_control.sv:126``, the lead condition ``~catch_up[lane] | ~ahead_q[lane] |
-       catch_pop[lane]`` stuck at 0 in the restart of ``ahead_count``, survives (below)
+       catch_pop[lane]`` stuck at 0 in the restart of ``ahead_count`` (lane 2's logic), is caught by
+       ``catch_up`` (below)
    * - top bench at depths 2, 4 and 8
-     - ``make bench-depth`` on commit 704c51b (the same RTL): all twelve runs pass
+     - ``make bench-depth`` in the CI trial on commit cab89f1: all twelve runs pass
    * - gatesim
      - 22 of 22 items in rel-12's full sign-off (the same RTL and bench, on the synthesized and on the
        routed netlist)
@@ -576,7 +575,7 @@ at depth 2, both fail the present ``rejoin``, ``joined[3]`` stuck on "lane 3 rej
 its offset to lane 0" and the count on "lane 2 rejoined -2 samples from its offset to lane 0", and the
 mutant run on 69b99db caught both.
 
-The survivor of the mutant run on 69b99db in the catch-up, ``lane_pop_control.sv:126`` with
+The survivor of the mutant runs on 69b99db and f6ffc76 in the catch-up, ``lane_pop_control.sv:126`` with
 ``~catch_up[lane] | ~ahead_q[lane] | catch_pop[lane]`` stuck at 0 in the logic of ``ahead_count``, makes
 the count restart only after a catch-up pop, so a lead of a single cycle is popped at once. Sign-off
 draws it in one lane's logic, lane 2's in this draw. In a rejoin or a bring-up such a lead is nearly
@@ -599,7 +598,7 @@ caught up against lane 3 alone: lane 2 rejoined with its sample captured -5.3 ns
 lane's, not 4.7 ns". In the first turn the RTL passes with the write moved from 8 core cycles earlier
 to 4 later and with any one start moved by up to 1 ns, and the mutant fails from 5 cycles earlier to 4
 later and at 15 of the 16 start moves. The first version of ``catch_up`` played only lane 1's turn,
-and the mutant run of the CI trial on f6ffc76 left the survivor alive. No mutant run with the four turns has been made yet.
+and the mutant run of the CI trial on f6ffc76 left the survivor alive. With the four turns the mutant run on cab89f1 catches it in ``catch_up``.
 
 The stricter check of ``rejoin`` fails on a copy of ``rtl/`` with the catch-up pops switched off, at
 the first rejoin, where the one sample of slack would have let it pass: "lane 1 rejoined with its
@@ -845,8 +844,6 @@ What is not covered or not run
   derived and not reached in simulation. In the bench every stop had at most one finished record, and
   a scratch copy of the bench with a monitor on internal signals saw the map unlocked at most 1,877
   cycles after a stop (24 stops over the eight runs).
-- At the top one mutant of the catch-up survived the last mutant run. ``catch_up`` catches it by hand, and
-  no mutant run has confirmed that yet (see `Top results`_).
 - ``make bench-depth`` runs only ``map_limit``, ``start_reset``, ``workload``, ``phases``, ``lanes`` and
   ``long`` at depths 4 and 8. ``tables`` would fail there, because its broken map breaks the rule only
   at depth 2.

@@ -967,6 +967,19 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 0 (router); sign-off drc 3 of 3
      - 790,452
      - alwar_rx/release13.rst
+   * - ci-cab89f1
+     - both
+     - cab89f1
+     - CI trial on a clean clone, empty HOME: CI PASS in 2,107 s. Top function run: bench 19 of 19
+       (440 s), lines 99.2 %, branches 98.6 %, mutants 30 of 30 and 19 of 20, lane_pop_control.sv:126
+       caught by ``catch_up``, survivor map_walk.sv:69 (proved); ``make bench-depth`` 12 of 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - doc/verification.rst
    * - ci-f6ffc76
      - both
      - f6ffc76 (``catch_up`` of lane 1 only)

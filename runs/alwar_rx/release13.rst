@@ -55,19 +55,18 @@ partition sign-off         21:54 - 22:23  3 jobs, beside the top's flow
 top flow to GDS            21:54 - 22:44  11 threads
 top closing                22:44 - 00:04  three rounds, each with its check run
 top sign-off               00:04 - 00:59  11 jobs
-reports and views          from 00:59     see below
+reports and views          00:59 - 01:35  reports fail on flat timing only (below)
 =========================  =============  ======================================================
 
 The earlier estimate of about five hours came from runs that shared the machine with others; this one
 shared it with CI trials and bench runs of four to eight threads and took four hours to the top's
 sign-off.
 
-Not finished or not checked
----------------------------
+Not checked
+-----------
 
-The project's reports and the hand-off views ran after the sign-off; their outcome is in the README if
-they finished before the record was written. The layout picture of rel-12 stands for this run, since
-the GDS is the same design from the same files (its bytes were not compared).
+The layout picture of rel-12 stands for this run. The GDS was not compared with rel-12's byte for
+byte; every figure of both sign-offs was.
 
 Project reports
 ---------------
@@ -89,4 +88,6 @@ extraction (rel-12: +0.0848 ns on the same layout):
 
 The miss is the chip reset's release into the FFT clock gate of the north-east partition. Sign-off's
 top timing, which reads the partition's timing views, meets it. The path was not traced further in
-this run; the item is in signoff/pending. The lane window reports pass.
+this run; the item is in signoff/pending. Every other top report passes (flat hold and the shift mode,
+lane window, core_clk tree, floorplan, IR split, scan shift), and ``make views`` read back all 20
+hand-off views (``VIEWS PASS: 20 of 20``).

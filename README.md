@@ -70,15 +70,16 @@ test that fails on the RTL before its repair and passes after it:
   since then, among the crossings.
 
 Verification on main's RTL (doc/verification.rst): partition bench 14 of 14, lines 250 of 250,
-branches 138 of 138, mutants 29 of 30 and 18 of 20 (rx-function-11, ae4f81e); top bench 18 of 18
-(49.7 s), lines 99.2%, branches 98.6%, mutants 30 of 30 and 18 of 20 (top-function-12b, 69b99db);
-`make bench-depth` 12 of 12 runs (704c51b); the top bench from zeros, all ones and six random
-start states, 88 runs, all pass (random-starts-13, e8d25bb). After that run `rejoin` was made stricter (merge 4a103f0): where a rejoined lane's clock leads
-the latest lane by less than a core cycle it must come back at exactly the place the catch-up rule
-leaves. The CI trial on c32eccf, which has it, gave the same bench, coverage and mutant figures.
+branches 138 of 138, mutants 29 of 30 and 18 of 20 (rx-function-11, ae4f81e); top bench 19 of 19,
+lines 99.2%, branches 98.6%, mutants 30 of 30 and 19 of 20, the one survivor (`map_walk.sv:69`)
+proved equivalent by `make formal` (CI trial on cab89f1). The top bench's `catch_up` run, two lanes
+catching up at once against a settled lane that kept its bring-up backlog, in four turns, catches the
+catch-up mutant that earlier runs left. `make bench-depth` passes 12 of 12 runs (cab89f1), and the
+top bench from zeros, all ones and six random start states passes 88 runs (random-starts-13,
+e8d25bb, before `catch_up`).
 
 CI: `bash .ci/run` on a clean clone with an empty HOME (4 cores, beside the runs): CI PASS on
-c32eccf in 2,143 s, with `make bench-depth` and the stricter `rejoin` (and on 63b335d in 2,665 s).
+cab89f1 in 2,107 s, with `catch_up` in four turns and `make bench-depth` (12 of 12 runs).
 
 Open work:
 
@@ -86,11 +87,6 @@ Open work:
   `u_chan3/u_fft.u_gate.u_cell/GATE` (rel-13's project report; signoff/pending). The earlier flat
   reports read the flow's extraction, which gave +0.085 ns on the same layout. A top closing round
   aimed at that net (or a reset release budget in the partition that matches the top) is the repair.
-- The mutant of the pop control's catch-up at `lane_pop_control.sv:126` (the lead condition in the
-  restart of `ahead_count` stuck at 0) survived the last mutant run. The top bench's `catch_up` run,
-  in which a lane that still catches up holds back the group pops while another catches up, fails on
-  it when it is applied by hand. A mutant run with `catch_up` is still to confirm it
-  (doc/verification.rst, top results).
 - Antenna diodes at the partitions' inputs come out of the top's closing rounds over the slew limit
   until the second round puts repeaters on their net (rel-8, rel-10, rel-12), so the top needs at
   least two rounds.
@@ -159,7 +155,7 @@ sign-off's extraction at each corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF OPEN, 29 checks passed, only the routing 'tool:' row open | rel-11, rel-12 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks; 29 in rel-13); top SIGNOFF OPEN, 29 checks passed (30 in rel-13), only the routing 'tool:' row open | rel-11, rel-12, rel-13 |
 | Setup at slow, partition | WNS >= 0 at sign-off | +0.180 ns func, +15.27 ns shift | rel-11 |
 | Hold, partition | >= 0 at every corner | +0.005 ns (fast, both modes) | rel-11 |
 | Setup at slow, top | WNS >= 0 | +0.0206 ns (func; shift +3.593 ns) | rel-12 (after three closing rounds) |
