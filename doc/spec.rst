@@ -355,37 +355,12 @@ after the lane FIFO, the bin pipeline, the updates still queued, the reference r
 the prefill. The reference read and the first slots wait for free bank cycles and for the first pairs
 of the walk, so the time depends on the map, and above depth 4 also on the gather's header rule (see
 `Gather lead`_). A record whose rotation is skipped (a1 absent) waits for no reference read or vectoring,
-so its header comes sooner. The table gives the time from the capture of that sample by the latest lane
-to the rising ``out_clk`` edge of the header in chip-level simulations: at depths 2 and 8 about 5,600
-legal records at each depth (starts, stops, restarts, lane resets, lane subsets, maps at the limit of
-the rule, bypass settings), at depth 4 runs with maps at the limit and random lane phases with rotation
-used only.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - ``QUEUE_DEPTH``
-     - rotation used
-     - rotation bypassed
-     - rotation skipped (a1 absent)
-   * - 2
-     - 115 to 135
-     - 115 to 128
-     - 97 to 120
-   * - 4
-     - 116 to 159
-     - not measured
-     - not measured
-   * - 8
-     - 115 to 235
-     - 116 to 226
-     - 98 to 209
-
-Over every legal input run, the header came 97 to 135 core cycles after that capture at depth 2 and 98
-to 235 at depth 8. At the shortest interval a record ends at most 135 + 2,056 = 2,191 cycles after the
-last sample at depth 2, 540 cycles (20%) before the interval is over, and at most 235 + 2,056 = 2,291
-cycles after it at depth 8, 440 cycles (16%) before.
+so its header can come sooner. In chip-level simulations of legal input, the rising ``out_clk`` edge of
+the header came 97 to 135 core cycles after the capture of that sample by the latest lane at depth 2,
+116 to 159 at depth 4 with rotation used (other settings not measured), and 98 to 235 at depth 8.
+At the shortest interval a record ends at most 135 + 2,056 = 2,191 cycles after the last sample at
+depth 2, 540 cycles (20%) before the interval is over, and at most 235 + 2,056 = 2,291 cycles after it
+at depth 8, 440 cycles (16%) before.
 
 .. list-table::
    :header-rows: 1
