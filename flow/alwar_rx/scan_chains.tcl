@@ -58,6 +58,16 @@ proc pad_net {port} {
   utl::error FLW 401 "Port $port has no input pad."
 }
 
+# Instance that drives a net, or NULL
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {
@@ -87,7 +97,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set partition [$block findInst u_chan[expr {$chain / 2}]]
   set partition_pin [$partition findITerm "scan_in\[[expr {$chain % 2}]\]"]
   set source [pad_net "scan_in\[$chain\]"]
-  if {[$partition_pin getNet] ne $source} {
+  # The timing-driven placement may have put repeaters between the pad and the partition's pin,
+  # which states a transition limit. The pin leaves that net below, so they go.
+  set repeaters {}
+  set net [$partition_pin getNet]
+  while {$net ne $source && $net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
+        || [llength [$net getITerms]] != 2} {
+      break
+    }
+    lappend repeaters $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net ne $source} {
     utl::error FLW 403 "[$partition_pin getName] is not fed by scan_in\[$chain\]."
   }
 
@@ -117,6 +140,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
   [$latch findITerm Q] connect $latch_net
   $partition_pin disconnect
   $partition_pin connect $latch_net
+  foreach repeater $repeaters {
+    set output [[$repeater findITerm X] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
+  if {[llength $repeaters]} {
+    utl::info FLW 405 "Chain $chain: [llength $repeaters] repeaters before [$partition_pin getName] removed."
+  }
   foreach cell [list $latch $tie] {
     $cell setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
     $cell setPlacementStatus PLACED

@@ -147,20 +147,32 @@ rx_channel-eco2-run:
 rx_channel-closed: rx_channel-eco2
 
 # Timing views are written one corner a session, so the fast view keeps its own clock-to-output.
+# Each view reads sign-off's extraction of the final layout at its corner, which is what the top's
+# sign-off and the flat reports read too (the flow's one extraction was 0.095 ns short on the chip
+# reset's setup arc at slow). Setup arcs are taken at an input transition of RX_VIEW_INPUT_SLEW,
+# which each input pin of the views then states as its max_transition, and hold arcs at a sharp
+# edge (flow/rx_channel/abstract.tcl).
 RX_VIEWS := $(RX_WORK)/views
 RX_VIEW_FILES = rx_channel.lef rx_channel_fast.lib rx_channel_typ.lib rx_channel_slow.lib
+RX_VIEW_RUN = build/signoff_runs/rx_views
+RX_VIEW_INPUT_SLEW = 0.6
+RX_VIEW_SETTINGS = VIEW_PARASITICS=$(abspath $(RX_VIEW_RUN))/parasitics VIEW_INPUT_SLEW=$(RX_VIEW_INPUT_SLEW)
 
 rx_channel-abstract: rx_channel-closed
 	$(RX_STAGE) abstract $(RX_RESULTS) $(addprefix $(RX_RESULTS)/,6_final.odb 6_final.spef 6_final.gds) \
-	  flow/rx_channel/abstract.tcl constraints/rx_channel_func.sdc \
+	  flow/rx_channel/abstract.tcl constraints/rx_channel_func.sdc RX_VIEW_INPUT_SLEW=$(RX_VIEW_INPUT_SLEW) \
 	  --writes $(addprefix $(RX_RESULTS)/,$(RX_VIEW_FILES)) $(addprefix $(RX_VIEWS)/,$(RX_VIEW_FILES) rx_channel.gds) -- \
 	  $(MAKE) --no-print-directory rx_channel-abstract-run
 
 .PHONY: rx_channel-abstract-run
 rx_channel-abstract-run:
-	$(RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rx_channel/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast CORNERS=fast
-	$(RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rx_channel/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typ CORNERS=typ
-	$(RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rx_channel/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow CORNERS=slow
+	$(SIGNOFF) run signoff/rx_channel.toml --only parasitics -j 4 --out $(RX_VIEW_RUN)
+	$(RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rx_channel/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast CORNERS=fast \
+	  $(RX_VIEW_SETTINGS)
+	$(RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rx_channel/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typ CORNERS=typ \
+	  $(RX_VIEW_SETTINGS)
+	$(RX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rx_channel/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow CORNERS=slow \
+	  $(RX_VIEW_SETTINGS)
 	mkdir -p $(RX_VIEWS)
 	cp $(addprefix $(RX_RESULTS)/,$(RX_VIEW_FILES)) $(RX_VIEWS)/
 	cp $(RX_RESULTS)/6_final.gds $(RX_VIEWS)/rx_channel.gds
