@@ -611,7 +611,10 @@ project's reports. The chip is the last level, so it has no LEF or Liberty view 
      - the partition's abstract
    * - Liberty
      - ``rx_channel_slow.lib``, ``rx_channel_typ.lib``, ``rx_channel_fast.lib``
-     - the partition's timing views at the three sign-off corners
+     - the partition's timing views at the three sign-off corners, each timed with sign-off's
+       parasitics of that corner. Setup arcs hold for an input transition up to 0.6 ns, which every
+       data input states as its ``max_transition``, and hold arcs are taken at a sharp edge; the wires that
+       drive the partition's pins must keep within that limit
    * - Verilog
      - ``alwar_rx.v``, ``rx_channel.v``, ``alwar_rx_physical.v``, ``rx_channel_physical.v``
      - the final netlists with scan chains stitched, without and with physical-only cells (fill, decap,

@@ -264,8 +264,8 @@ by as many dropped ones).
        catch-up rule leaves (below). The other lanes keep their offsets
      - R8, lane reset, catch-up pops
    * - ``catch_up``
-     - Four turns, each after a chip reset with every lane released and its clock stopped, and each
-       lane in turn the leading lane. The first lane's clock starts first and the backlog lane's
+     - Four turns, each after a chip reset taken while every lane runs, then with every lane released
+       and its clock stopped, and each lane in turn the leading lane. The first lane's clock starts first and the backlog lane's
        115.8 ns later, so the backlog lane joins while the first is unsettled and keeps its bring-up
        backlog. The late and the leading lane start once both have settled, and a LANES write resets
        the first lane between their joins, so that the backlog lane is the only settled member, the
@@ -560,10 +560,13 @@ exact place check and ``catch_up`` with its four turns.
      - 22 of 22 items in rel-12's full sign-off (the same RTL and bench, on the synthesized and on the
        routed netlist)
    * - random starts
-     - every run passes from zeros, from all ones and from random states with seeds 1 to 6
-       (``+verilator+rand+reset+2 +verilator+seed+N``), 88 runs on the bench and RTL of commit
-       e8d25bb, with the bench that ``signoff run --only lock,design,bench`` built (run
-       random-starts-13)
+     - from zeros, from all ones and from random states with seeds 1 to 6
+       (``+verilator+rand+reset+2 +verilator+seed+N``), on the bench and RTL of commit a8660d8 with
+       the bench that ``signoff run --only lock,design,bench`` built (run random-starts-14): 93 of 96
+       runs pass; ``catch_up`` failed from seeds 1, 2 and 6 (below). With the bench that starts every
+       turn of ``catch_up`` from a chip reset, ``catch_up`` passes from all eight starts (probing
+       build of that bench, same Verilator options at -O0). The other eleven runs also passed from all
+       eight starts on e8d25bb (random-starts-13)
 
 On the same RTL with the earlier ``rejoin`` (commit 704c51b, run top-function-12a) the mutant run left
 two more survivors in the catch-up, ``joined[3]`` stuck at 1 in
@@ -588,21 +591,30 @@ backlog. One new lane then sits behind it and holds back the group pops, and the
 the two cycles before each free cycle, which the RTL never takes and the mutant takes once. The same
 probing simulation found such starts in 61 of 3,000 random draws (RTL of 29ba8ec).
 
-``catch_up`` replays one draw in four turns, each lane in turn the leading lane. The first edges come
+``catch_up`` replays one draw in four turns, each lane in turn the leading lane, and each turn starts
+from a chip reset taken while all four lanes run. From power-up alone, a lane's reset inside the
+partition stays low from time 0 until the first LANES write releases it, and a simulator clears an
+asynchronous flop only on a falling reset, so that lane's clock toggle and capture reset keep their
+random start state; the lanes then come up one or two core cycles sooner than from zeros. The earlier
+first turn started from power-up and failed from seeds 1, 2 and 6 of random-starts-14 with "lane 1
+caught up against lane 2 alone: lane 1 rejoined with its sample captured -5.3 ns before the latest
+lane's, not 4.7 ns" (a probing copy of the bench printed the toggle at 1 from time 0). The first edges come
 0.1, 115.9, 751.2 and 791.2 ns after a core edge for the first, the backlog, the late and the leading
 lane, and the first lane's reset bit is set 118 core cycles after that edge. The LANES write's latency
 of 743 core cycles was read from a probing copy of the bench. With the stuck-at applied by hand to one
 lane at a time (a copy of ``rtl/`` built with the bench's Verilator command), the RTL passes every turn
 from zeros and from all ones, and each lane's mutant fails in its own turn, for lane 2 with "lane 2
 caught up against lane 3 alone: lane 2 rejoined with its sample captured -5.3 ns before the latest
-lane's, not 4.7 ns". In the first turn the RTL passes with the write moved from 8 core cycles earlier
+lane's, not 4.7 ns"; with the chip reset in front of every turn the RTL passes and the lane-2 mutant
+fails in its turn from zeros, all ones and seeds 1 to 6 (probing builds at -O0). In the first turn as
+it was before, from power-up and from zeros, the RTL passes with the write moved from 8 core cycles earlier
 to 4 later and with any one start moved by up to 1 ns, and the mutant fails from 5 cycles earlier to 4
 later and at 15 of the 16 start moves. The first version of ``catch_up`` played only lane 1's turn,
 and the mutant run of the CI trial on f6ffc76 left the survivor alive. With the four turns the mutant run on cab89f1 catches it in ``catch_up``.
 
 The stricter check of ``rejoin`` fails on a copy of ``rtl/`` with the catch-up pops switched off, at
 the first rejoin, where the one sample of slack would have let it pass: "lane 1 rejoined with its
-sample captured 10.0 ns before the latest lane's, not 0.0 ns". ``gatesim`` has not run ``catch_up``.
+sample captured 10.0 ns before the latest lane's, not 0.0 ns".
 
 The RTL batch (commit ffd21af, run rtl-batch-6) splits the rotation's sums, shortens the interval
 control's decisions and gives a start that meets a map write its present outcome. It ran ``signoff run

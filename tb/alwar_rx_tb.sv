@@ -2082,16 +2082,22 @@ module alwar_rx_tb;
       present = all & ~(4'd1 << first_lane);
       what = $sformatf("lane %0d caught up against lane %0d alone", leading_lane, backlog_lane);
 
+      // Every turn starts from a chip reset taken while all lanes run. A lane's reset inside the partition
+      // stays low from time 0 until the first LANES write releases it, so a simulator, which clears an
+      // asynchronous flop only on a falling reset, leaves that lane's clock toggle and capture reset in
+      // their random start state, and from such a start the lanes come up one or two core cycles sooner.
       if (turn == 0) begin
         power_up();
-      end else begin
-        for (int c = 0; c < 4; c++)
-          lane_stop(c);
-        #1us;
-        chip_reset(RESET_CYCLES, 0.5);
-        // the map is cleared after reset before SPI reaches it
-        #(300 * period_ns);
+        configure(8, 3, 72, CONTROL_RAW, all);
+        start_lanes(0.0, 0.0, 0.0, 0.0);
+        #2us;
       end
+      for (int c = 0; c < 4; c++)
+        lane_stop(c);
+      #1us;
+      chip_reset(RESET_CYCLES, 0.5);
+      // the map is cleared after reset before SPI reaches it
+      #(300 * period_ns);
       load_map({TOP_CASES, "map.hex"});
       configure(8, 3, 72, CONTROL_RAW, all);
       #1us;
