@@ -557,8 +557,8 @@ exact place check and ``catch_up`` with its four turns.
    * - top bench at depths 2, 4 and 8
      - ``make bench-depth`` in the CI trial on commit cab89f1: all twelve runs pass
    * - gatesim
-     - 22 of 22 items in rel-12's full sign-off (the same RTL and bench, on the synthesized and on the
-       routed netlist)
+     - 24 of 24 items in rel-14's full sign-off (the RTL and bench of 1148c07, on the synthesized and
+       on the routed netlist, each run from seeds 1 to 3 and all ones, ``catch_up`` included)
    * - random starts
      - from zeros, from all ones and from random states with seeds 1 to 6
        (``+verilator+rand+reset+2 +verilator+seed+N``), on the bench and RTL of commit a8660d8 with

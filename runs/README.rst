@@ -967,6 +967,59 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 0 (router); sign-off drc 3 of 3
      - 790,452
      - alwar_rx/release13.rst
+   * - rel-14 (top)
+     - alwar_rx (partition kept from rel-11)
+     - views branch at 1148c07 (c095356's views and scan stitching, 5ff7123's bench)
+     - partition views from sign-off's extraction with setup at 0.6 ns input transition, the top from
+       synthesis to GDS, one closing round (the check after it left nothing to repair), the full
+       sign-off of both levels, ``make reports``, ``make views``. Top SIGNOFF OPEN (30 passed, routing
+       'tool:' row open), partition SIGNOFF PASS (29). Flat timing met; the core_clk report misses the
+       top's 0.25 ns outside the partitions' span (0.267 ns)
+     - -0.938 at the first closing check; +0.0131 at sign-off and flat
+     - 0 at sign-off
+     - +0.0574 at sign-off; +0.0052 flat
+     - 0
+     - 0 (router); sign-off drc 3 of 3
+     - 791,420
+     - alwar_rx/release14.rst
+   * - abstract-negative-14
+     - rx_channel
+     - c095356
+     - flow/rx_channel/abstract.tcl on a copy of the slow extraction cut after half its nets:
+       "abstract: FAIL 17563 loaded drivers without full parasitics", exit 2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - alwar_rx/release14.rst
+   * - random-starts-14
+     - alwar_rx
+     - a8660d8
+     - the top bench built by ``signoff run --only lock,design,bench`` (bench 19 of 19), each of its 12
+       runs from zeros, all ones and random states with seeds 1 to 6: 93 of 96 pass, ``catch_up``
+       fails from seeds 1, 2 and 6 (lane 1 -5.3 ns for 4.7 ns). Probing builds: with 5ff7123's bench
+       ``catch_up`` passes from all eight starts and the lane-2 catch-up mutant fails from all eight
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - doc/verification.rst
+   * - ci-1148c07
+     - both
+     - 1148c07
+     - CI trial on a clean clone, empty HOME: CI PASS in 1,996 s. Top function run: bench 19 of 19,
+       mutants with survivor map_walk.sv:69 only; ``make bench-depth`` 12 of 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - doc/verification.rst
    * - ci-cab89f1
      - both
      - cab89f1

@@ -14,34 +14,34 @@ DDR result port. Registers, the map and the error terms load over SPI.
 The block in the Release 1.0 layout (runs/alwar_rx/release1.rst): the pad ring with its bond pads
 (supply pads pink), the four partitions (south in R0, north mirrored), the four accumulation banks, the
 map and the two error-term memories in the middle band. runs/alwar_rx/route.png shows that routed layout,
-and runs/alwar_rx/rel12_route.png the latest one (rel-12).
+and runs/alwar_rx/rel14_route.png the latest one (rel-14).
 
 ## Status
 
 **The design is not signed off.** The latest layout is of main's design at both levels: the
-partition in rel-11 (runs/rx_channel/release11.rst) and the top in rel-12
-(runs/alwar_rx/release12.rst), laid out from commit 4b96378, whose RTL, constraints and partition
-flow are those of main, and laid out again from a clean clone of 1e4bb1a as rel-13 with the same
-figures. **Release 1.0 (commit b9a949b, run rel-1) stays the last release.**
+partition in rel-11 (runs/rx_channel/release11.rst), signed off again unchanged in rel-14, and the top
+in rel-14 (runs/alwar_rx/release14.rst), laid out on the views branch at 1148c07 (merged into main
+unchanged) against partition views that are timed with sign-off's extraction and hold at the top's
+input edges. **Release 1.0 (commit b9a949b, run rel-1) stays the last release.**
 
-- Partition `rx_channel`, rel-11: **SIGNOFF PASS** (28 checks; setup +0.180 ns, hold +0.005 ns at
-  fast, 54.821 mW) in its second and third full runs on the same layout; the first had failed size,
-  equiv and gatesim only for a deleted netlist (runs/rx_channel/release11.rst).
-- Top `alwar_rx`, rel-12: **SIGNOFF OPEN**, 29 checks passed, with only the routing 'tool:' row open (the
-  bond pads on TopMetal2; signoff/pending). Sign-off's full run on the layout after the third closing
-  round (`signoff run signoff/alwar_rx.toml -j 12 --record`, runs/alwar_rx/rel12_signoff.txt) reads
-  setup met at every corner in both modes (+0.0206 ns at slow), hold met (+0.0575 ns at fast),
-  electrical 19 of 19, crossings, drc 3 of 3, lvs 28 of 28, ir, gatesim 22 of 22, mutants, levels and
-  goals, power 281.43 mW. runs/signoff.csv holds the figures of both levels' runs.
-- Flat timing over both levels with sign-off's extraction at each corner (the project's report in
-  rel-13) misses setup at slow by 0.119 ns on one endpoint, the chip reset's release into
-  `u_chan3`'s FFT clock gate, which sign-off's top timing through the partition's views meets. It is
-  listed in signoff/pending and not repaired yet.
+- Partition `rx_channel`: **SIGNOFF PASS** (29 checks; setup +0.17957 ns, hold +0.005202 ns at fast,
+  54.821 mW) in rel-13 and again in rel-14, on rel-11's layout.
+- Top `alwar_rx`, rel-14: **SIGNOFF OPEN**, 30 checks passed, with only the routing 'tool:' row open
+  (the bond pads on TopMetal2; signoff/pending). Sign-off's full run (`signoff run
+  signoff/alwar_rx.toml -j 11`, runs/alwar_rx/rel14_signoff.txt) reads setup met at every corner in
+  both modes (+0.013113 ns at slow), hold met (+0.057359 ns), electrical 19 of 19, drc 3 of 3, lvs 28
+  of 28, ir, gatesim 24 of 24 (`catch_up` from seeds 1 to 3 and all ones on both netlists), mutants,
+  levels, goals and record, power 281.67 mW. runs/signoff.csv holds rel-12's figures, which the
+  record check finds within its 2% of this run's.
+- Flat timing over both levels with sign-off's extraction at each corner (the project's reports in
+  rel-14) meets setup and hold in both modes (func setup +0.0131 ns at slow, hold +0.0052 ns at
+  fast); the chip reset's release into `u_chan3`'s FFT clock gate, -0.119 ns in rel-13, has +0.786 ns.
+  The same reports miss one clock budget: the top's registers reach 0.267 ns outside the partitions'
+  span of `core_clk` arrival at slow, against 0.25 ns (signoff/pending), while the whole tree's skew,
+  0.510 ns, meets its 0.7 ns.
 - rel-13 (runs/alwar_rx/release13.rst): a clean clone of 1e4bb1a with an empty build folder,
-  `make signoff NUM_CORES=11 RX_NUM_CORES=6 SIGNOFF_RX_JOBS=3`, rebuilt both levels in one command
-  and came back figure for figure: partition SIGNOFF PASS (29 passed, setup +0.17957 ns, hold
-  +0.005202 ns, 54.821 mW), top SIGNOFF OPEN (30 passed, only the routing 'tool:' row open, setup
-  +0.020584 ns, hold +0.057492 ns, 281.43 mW), four hours to the top's sign-off.
+  `make signoff NUM_CORES=11 RX_NUM_CORES=6 SIGNOFF_RX_JOBS=3`, rebuilt rel-11's and rel-12's
+  layouts in one command figure for figure. rel-14 has not been rebuilt from a clean clone.
 
 Repairs in this layout against rel-10 (five functional faults found by chip-level simulation and
 two requirements that the constraints and the partition grid did not meet), each fault with a
@@ -72,24 +72,35 @@ test that fails on the RTL before its repair and passes after it:
 Verification on main's RTL (doc/verification.rst): partition bench 14 of 14, lines 250 of 250,
 branches 138 of 138, mutants 29 of 30 and 18 of 20 (rx-function-11, ae4f81e); top bench 19 of 19,
 lines 99.2%, branches 98.6%, mutants 30 of 30 and 19 of 20, the one survivor (`map_walk.sv:69`)
-proved equivalent by `make formal` (CI trial on cab89f1). The top bench's `catch_up` run, two lanes
-catching up at once against a settled lane that kept its bring-up backlog, in four turns, catches the
-catch-up mutant that earlier runs left. `make bench-depth` passes 12 of 12 runs (cab89f1), and the
-top bench from zeros, all ones and six random start states passes 88 runs (random-starts-13,
-e8d25bb, before `catch_up`).
+proved equivalent by `make formal` (rel-14's sign-off and the CI trial on 1148c07). The top bench's
+`catch_up` run, two lanes catching up at once against a settled lane that kept its bring-up backlog,
+in four turns, catches the catch-up mutant that earlier runs left. Its first turn had started from
+power-up, where a lane's reset inside the partition stays low from time 0 and a simulator never clears
+the lane side's asynchronous flops, and it failed from three of six random starts (random-starts-14);
+every turn now starts from a chip reset taken while the lanes run (5ff7123), and `gatesim` in rel-14's
+sign-off passes it from seeds 1 to 3 and all ones on both netlists. `make bench-depth` passes 12 of 12
+runs (1148c07), and the top bench's other eleven runs pass from zeros, all ones and six random start
+states (random-starts-13 and -14).
 
 CI: `bash .ci/run` on a clean clone with an empty HOME (4 cores, beside the runs): CI PASS on
-cab89f1 in 2,107 s, with `catch_up` in four turns and `make bench-depth` (12 of 12 runs).
+1148c07 in 1,996 s, with `make bench-depth` (12 of 12 runs).
 
 Open work:
 
-- Flat setup at slow with sign-off's extraction: -0.119 ns from `u_reset_sync.stage2_q` to
-  `u_chan3/u_fft.u_gate.u_cell/GATE` (rel-13's project report; signoff/pending). The earlier flat
-  reports read the flow's extraction, which gave +0.085 ns on the same layout. A top closing round
-  aimed at that net (or a reset release budget in the partition that matches the top) is the repair.
-- Antenna diodes at the partitions' inputs come out of the top's closing rounds over the slew limit
-  until the second round puts repeaters on their net (rel-8, rel-10, rel-12), so the top needs at
-  least two rounds.
+- `core_clk` budget at the top (rel-14's project report, signoff/pending): the top's registers arrive
+  0.043 ns before and 0.223 ns after the partitions' span at slow (0.267 ns against 0.25 ns); rel-13's
+  report on rel-12's layout read 0.200 ns. The partitions' registers now arrive 0.016 to 0.038 ns
+  earlier, the top's latest register at the same 4.49 ns. Not repaired: it needs the top's clock tree
+  or the partition branches moved and another layout, sign-off and report run.
+- The partition views' check that every data input states its `max_transition` has not been seen to
+  fail (its parasitic annotation check has, abstract-negative-14).
+- scripts/stage.py counts the absolute paths of some inputs (the partition's memory views under
+  build/) in a stage's key, so a checkout at another path redoes every stage even with a copy of the
+  build folder; rel-14 was run at the path of rel-13's clone for that reason.
+- Antenna diodes at the partitions' inputs came out of the top's closing rounds over the slew limit
+  until the second round put repeaters on their net (rel-8, rel-10, rel-12). In rel-14, whose
+  partition pins state a 0.6 ns transition limit, the check after the first round found nothing to
+  repair; whether that holds for other layouts is not known.
 - The top's closing rounds' functional pass times the database that their first pass changed with
   the parasitics of the layout before the round (runs/alwar_rx/release10.rst).
 - scripts/stage.py counts the whole design description (designs/NAME.json), the bench's run list
@@ -100,8 +111,10 @@ Open work:
   0.5 ns before some of their data registers' at slow and 0.2 ns after at fast (rel-6).
 - The clock pre-route's own global route reports vertical congestion at the result FIFO's gated
   clocks (usage 315 against 30 on one edge, exp13); not yet read further.
-- The `routing:top_layer` 'tool:' row (the 103 bond pads on TopMetal2). Tried again on rel-12's first closing
-  and full sign-off runs, and with `--only routing` on rel-12's database (routing-retry-13): unchanged. Standing in: sign-off's routed wire length on TopMetal2 is 0 um.
+- The `routing:top_layer` 'tool:' row (the 103 bond pads on TopMetal2). Tried again on rel-12's first
+  closing and full sign-off runs, with `--only routing` on rel-12's database (routing-retry-13) and on
+  rel-14's closing and full sign-off runs: unchanged. Standing in: sign-off's routed wire length on
+  TopMetal2 is 0 um (rel-14 too).
 
 Trial and probe scripts kept under runs/ (runs/alwar_rx/scan_enable_sta.tcl, bank_rows7.tcl,
 clock_detour1/ and bank_add1/) are outside the build and CI. Each belongs to the run record beside
@@ -117,6 +130,7 @@ Setup of the top before and after its closing rounds, by run (sign-off's timing 
 | rel-9b | 570a9e7 | -2.533 ns, 465 | -0.171 ns, 7 | stopped | - |
 | rel-10 | fce3673 | -1.115 ns, 60 (TNS -13.64 ns) | -0.020 ns, 2 (TNS -0.032 ns) | **+0.0098 ns, met** (full sign-off) | not needed |
 | rel-12 | 4b96378 | -0.729 ns, 30 (TNS -6.372 ns) | +0.0127 ns (diodes over slew) | -0.0109 ns, 1 | **+0.0206 ns, met** (full sign-off) |
+| rel-14 | 1148c07 | -0.938 ns, 46 (TNS -11.835 ns) | **+0.0131 ns, met** (full sign-off) | not needed | not needed |
 
 Flow changes since rel-6, each at a cause found in a run (details in the records):
 
@@ -147,35 +161,34 @@ Flow changes since rel-6, each at a cause found in a run (details in the records
 ## Targets and results
 
 Figures are of main's design, from rel-11 (the partition, commit a013e1d's RTL pulled to f837f72,
-runs/rx_channel/release11.rst) and rel-12 (the top, 4b96378, runs/alwar_rx/release12.rst), unless a
+runs/rx_channel/release11.rst) and rel-14 (the top, 1148c07, runs/alwar_rx/release14.rst), unless a
 row names another run (rel-1: Release 1.0, commit b9a949b; rel-6: commit d5bc914,
-runs/alwar_rx/release6.rst). The project's reports (scripts/reports) on rel-12 read sign-off's layout
-netlists and the flow's extraction of each level, and on rel-13 (the same layout, `make signoff`)
-sign-off's extraction at each corner.
+runs/alwar_rx/release6.rst; rel-12: the top's previous layout, 4b96378). The project's reports
+(scripts/reports) on rel-14 read sign-off's layout netlists and sign-off's extraction at each corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks; 29 in rel-13); top SIGNOFF OPEN, 29 checks passed (30 in rel-13), only the routing 'tool:' row open | rel-11, rel-12, rel-13 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN, 30 checks passed, only the routing 'tool:' row open | rel-13 and rel-14 (partition), rel-14 (top) |
 | Setup at slow, partition | WNS >= 0 at sign-off | +0.180 ns func, +15.27 ns shift | rel-11 |
 | Hold, partition | >= 0 at every corner | +0.005 ns (fast, both modes) | rel-11 |
-| Setup at slow, top | WNS >= 0 | +0.0206 ns (func; shift +3.593 ns) | rel-12 (after three closing rounds) |
-| Hold, top | >= 0 | met at every corner in both modes (+0.0575 ns at fast) | rel-12 |
-| Flat timing over both levels | WNS >= 0 | **not met**: setup -0.119 ns func slow on one endpoint (the chip reset's release into `u_chan3`'s FFT clock gate), hold +0.005 ns fast (shift: +3.59 ns, +0.005 ns); the flow's single extraction had read +0.085 ns on the same layout (rel-12) | rel-13 (project report, sign-off's extraction per corner; signoff/pending) |
+| Setup at slow, top | WNS >= 0 | +0.0131 ns (func; shift +3.593 ns) | rel-14 (after one closing round) |
+| Hold, top | >= 0 | met at every corner in both modes (+0.0574 ns) | rel-14 |
+| Flat timing over both levels | WNS >= 0 | setup +0.0131 ns func slow, hold +0.0052 ns fast; shift +3.593 ns and +0.0052 ns (rel-13 on rel-12's layout: -0.119 ns) | rel-14 (project report, sign-off's extraction per corner) |
 | Throughput | no dropped frame | 0 dropped frames | top-function-12b (bench) |
 | Record time | about 2,050 cycles, goal 2,080 | 2,056 core cycles | top-function-12b (bench) |
 | Gaps at queue depths 2, 4 and 8 | none within the map rule | none in `map_limit` at each depth | depth-12 (`make bench-depth`) |
-| Lane window | slack >= 0 at both corners, spread <= 0.5 ns, insertion <= 3.5 ns | setup +0.792 to +0.942 ns and hold +0.819 to +0.943 ns at slow, +1.056 to +1.124 and +1.167 to +1.216 ns at fast; spread at most 0.365 ns; insertion at most 2.306 ns | rel-12 (project report) |
-| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat, flops only | insertion 4.389 ns, skew 0.458 ns at slow (2.023 and 0.175 ns at fast); by part 0.240 ns inside a partition (0.35), 0.036 ns branch mismatch (0.10), the top's registers 0.180 ns outside the partitions' span (0.25) | rel-12 (project report) |
-| Result pin spread <= 0.6 ns | both edges | 0.534 ns slow, 0.465 ns fast | rel-12 (project report) |
-| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.119% VDD, 0.152% VSS (project report of sign-off's ir); top VDD 1.386%, VSS 1.448% (sign-off's ir check); totals 1.505% and 1.600% (project report) | rel-11, rel-12 |
-| DRC, LVS | clean | partition DRC 3 of 3, LVS 10 of 10; top DRC 3 of 3 with the density deck, LVS 28 of 28 | rel-11, rel-12 |
+| Lane window | slack >= 0 at both corners, spread <= 0.5 ns, insertion <= 3.5 ns | setup +0.901 to +1.000 ns and hold +0.787 to +0.833 ns at slow, +1.118 to +1.143 and +1.171 to +1.184 ns at fast; spread at most 0.333 ns; insertion at most 2.349 ns | rel-14 (project report) |
+| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat, flops only | insertion 4.491 ns, skew 0.510 ns at slow (1.979 and 0.196 ns at fast); by part 0.226 ns inside a partition (0.35), 0.010 ns branch mismatch (0.10), **not met**: the top's registers 0.267 ns outside the partitions' span at slow (0.25; 0.065 ns at fast) | rel-14 (project report; signoff/pending) |
+| Result pin spread <= 0.6 ns | both edges | 0.538 ns slow, 0.467 ns fast | rel-14 (project report) |
+| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.119% VDD, 0.152% VSS (project report of sign-off's ir); top VDD 1.387%, VSS 1.449% (sign-off's ir check); totals 1.506% and 1.601% (project report) | rel-11, rel-14 |
+| DRC, LVS | clean | partition DRC 3 of 3, LVS 10 of 10; top DRC 3 of 3 with the density deck, LVS 28 of 28 | rel-11, rel-14 |
 | Partition grid | Metal5 and TopMetal1 | Metal5 straps across the TopMetal1 straps; grid 7 of 7 | rel-11 |
-| Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | rel-12 (project report) |
-| Die | 1.6:1, at most 11,924,640 um2 | 4,368 x 2,730 um = 1.600, 11,924,640 um2 | rel-12 |
+| Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | rel-14 (project report) |
+| Die | 1.6:1, at most 11,924,640 um2 | 4,368 x 2,730 um = 1.600, 11,924,640 um2 | rel-14 |
 | Partition utilization | 53% | 56.1% by sign-off's count with taps and fill | rel-11 |
 | Cells, partition | about 16,000 | 33,956 synthesized (27,713 logic cells) | rel-11 |
-| Power | (for information) | 281.43 mW with the four partitions (54.82 mW each) | rel-12 |
-| Hand-off views | every view read back | 20 of 20 (`make views`) | rel-11 and rel-12 (checkout at 69b99db, dirty only in runs/signoff.csv) |
+| Power | (for information) | 281.67 mW with the four partitions (54.82 mW each) | rel-14 |
+| Hand-off views | every view read back | 20 of 20 (`make views`) | rel-14 (views branch at 1148c07, clean) |
 
 The die outline follows from the partition outline (1,760.16 x 680.4 um at 53% utilization), the
 pad rows and the 1.6:1 ratio (doc/spec.rst, floorplan).
