@@ -90,8 +90,11 @@ Open work:
 - `core_clk` budget at the top (rel-14's project report, signoff/pending): the top's registers arrive
   0.043 ns before and 0.223 ns after the partitions' span at slow (0.267 ns against 0.25 ns); rel-13's
   report on rel-12's layout read 0.200 ns. The partitions' registers now arrive 0.016 to 0.038 ns
-  earlier, the top's latest register at the same 4.49 ns. Not repaired: it needs the top's clock tree
-  or the partition branches moved and another layout, sign-off and report run.
+  earlier, the top's latest register at the same 4.49 ns. The clock balancing at the tree stage made
+  the same choice as in rel-13 (flow/alwar_rx/clock_balance.tcl: the views' inner latency 1.740 ns
+  against 1.722 ns, no delay cells on the partition branches); the cause after routing was not traced.
+  Not repaired: it needs the top's clock tree or the partition branches moved and another layout,
+  sign-off and report run.
 - The partition views' check that every data input states its `max_transition` has not been seen to
   fail (its parasitic annotation check has, abstract-negative-14).
 - scripts/stage.py counts the absolute paths of some inputs (the partition's memory views under
