@@ -72,7 +72,8 @@ top synthesis and place    03:25 - 03:42  the first placement stopped on FLW-040
 top flow to GDS            03:38 - 04:53  11 threads, beside bench builds of 1 to 4 threads
 top closing                04:53 - 05:34  one round; the check after it left nothing to repair
 top sign-off               05:35 - 06:27  11 jobs
-reports and views          06:27 - 07:0x  reports fail on the core_clk budget only (below)
+reports and views          06:27 - 06:57  reports fail on the core_clk budget only (below)
+self-tests                 06:57 - 07:08  ``make reports-selftest reports-xcheck`` pass
 =========================  =============  ======================================================
 
 Results
@@ -141,7 +142,10 @@ partition report passes. At the top, flat timing passes in both modes at both co
 The core clock report fails one budget: the top's registers span 3.981 to 4.491 ns and the
 partitions' registers 4.025 to 4.268 ns at slow (rel-13's report on rel-12's layout: 4.026 to 4.490
 and 4.041 to 4.306 ns). The partitions' registers come up to 0.038 ns earlier while the top's latest
-stays at 4.49 ns; why the partition branches arrive earlier was not traced in this run. At fast the
+stays at 4.49 ns. A probing sta session on both layouts (flat, slow, sign-off's extraction) reads the
+partitions' clock pins at 2.298 to 2.312 ns against rel-12's 2.314 to 2.351 ns, each buffer of the
+branch (``partition_clock_root``, ``_north``, ``_south``, ``partition_clock_u_chanN``) passing its edge
+0.01 to 0.03 ns sooner; the tree stage's balancing put no delay cells on the branches in either run. At fast the
 part is 0.065 ns, and the whole tree's skew meets its 0.7 ns at both corners. It is listed in
 signoff/pending. Every other top report passes: lane window, result pin spread (0.538 ns slow), the
 partitions' spread and branch mismatch, floorplan, IR split (totals 1.506% VDD, 1.601% VSS) and scan

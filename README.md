@@ -92,7 +92,10 @@ Open work:
   report on rel-12's layout read 0.200 ns. The partitions' registers now arrive 0.016 to 0.038 ns
   earlier, the top's latest register at the same 4.49 ns. The clock balancing at the tree stage made
   the same choice as in rel-13 (flow/alwar_rx/clock_balance.tcl: the views' inner latency 1.740 ns
-  against 1.722 ns, no delay cells on the partition branches); the cause after routing was not traced.
+  against 1.722 ns, no delay cells on the partition branches). Flat at slow after routing, the branch
+  from the trunk to the partitions' pins is faster: `partition_clock_root` is reached at 1.679 ns
+  against 1.688 ns, and the pins at 2.298 to 2.312 ns against 2.314 to 2.351 ns (probing sta sessions
+  on both layouts with sign-off's extraction).
   Not repaired: it needs the top's clock tree or the partition branches moved and another layout,
   sign-off and report run.
 - The partition views' check that every data input states its `max_transition` has not been seen to
