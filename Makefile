@@ -24,6 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 -include flow/*/rules.mk
 -include scripts/reports.mk
 -include scripts/views.mk
+-include scripts/chip_drc.mk
 include tests/formal/formal.mk
 include tests/formal/bank_add.mk
 include tests/depth/depth.mk
@@ -73,7 +74,7 @@ ci-early-alwar_rx: alwar_rx-synth
 	$(SIGNOFF) run signoff/alwar_rx.toml --early $(ALWAR_RX_SYNTH) --out $(SO_OUT)/alwar_rx.early
 
 # Run with -k, so that one failure doesn't hide the others.
-ci: ci-models ci-xcheck closing-selftest formal formal-bank-add ci-function-rx_channel ci-function-alwar_rx bench-depth ci-flow ci-early-rx_channel ci-early-alwar_rx
+ci: ci-models ci-xcheck closing-selftest chip-drc-selftest formal formal-bank-add ci-function-rx_channel ci-function-alwar_rx bench-depth ci-flow ci-early-rx_channel ci-early-alwar_rx
 
 # The whole flow at both levels, the full sign-off runs, the project's own reports and the
 # hand-off views. Takes hours. Every part runs to its end, so that one miss does not hide the
@@ -98,6 +99,7 @@ signoff: rx_channel-abstract
 	  REPORT_TOP_SPEF_FAST=$(SO_OUT)/alwar_rx/parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_SIGNOFF=$(SO_OUT) || status=1; \
 	$(MAKE) --no-print-directory reports-selftest reports-xcheck || status=1; \
+	$(MAKE) --no-print-directory chip-drc || status=1; \
 	exit $$status
 
 .PHONY: help

@@ -799,6 +799,25 @@ in ``tests/cases/views`` fails exactly its own view for the expected reason:
 
 The run records give no result of ``make views`` or of its self-test on any database.
 
+Chip DRC in windows
+-------------------
+
+Sign-off leaves the kit's maximal deck out above 10,000 cells, which takes the fill, latch-up and
+slit rules with it, and its run of the main deck on the chip GDS did not show a broken recommended
+rule (TM2.bR) that the main deck finds when run alone. ``make chip-drc`` runs both decks with all their rules on the chip GDS in windows of
+600 um (``scripts/chip_drc.py``). Each window is cut out with a 30 um halo and checked alone, and a
+marker counts only where it touches its window, because the cut itself breaks rules in the halo.
+A marker on a window's edge can count twice. Seal.n is not judged in windows, since every cut breaks
+the Passiv ring around the seal ring, and sign-off's whole-chip run of the main deck judges it.
+The check ends with ``PASS`` only without a counted marker, and a window whose deck crashes, writes
+no report or logs an error fails it. ``make signoff`` runs it last.
+
+``make chip-drc-selftest`` runs in CI. The check must find the three faults of ``bad.gds`` (GatPoly
+fill flush with the Activ fill under it, a Metal1 fill piece 0.6 um wide, and a 3 um TopMetal2 line
+4 um beside a 10 um one over 100 um), and nothing on a 400 um die that has been through the chip GDS
+steps (seal ring, Activ and GatPoly fill, metal fill and the kit's TopMetal fill). Both layouts are
+written by ``tests/cases/chip_drc/cases.py``.
+
 Continuous integration
 ----------------------
 
@@ -808,6 +827,7 @@ Continuous integration
   ``model/gather_model.py``);
 - the four-state reset check with its broken copies (``tests/xcheck/run.sh --selftest``);
 - the closing rounds' test of a sign-off timing run on its cases (``make closing-selftest``);
+- the chip DRC check on its two layouts (``make chip-drc-selftest``, about a minute);
 - the partition's formal proofs (``make formal``, seven cases, about 21 s);
 - ``signoff run --only lock,design,bench,coverage,mutants`` on both levels;
 - the top bench at queue depths 2, 4 and 8 (``make bench-depth``, three depths side by side);

@@ -48,22 +48,16 @@ for number in (1, 5, 6, 31):
     area -= pya.Region(top.shapes(layer(number, 0))).sized(margin)
 
 
-# Fill cells
-def fill_cell(name, number, box_width, box_height):
-    cell = layout.create_cell(name)
-    cell.shapes(layer(number, 22)).insert(pya.Box(0, 0, round(box_width / dbu), round(box_height / dbu)))
-    return cell
+# Fill cell
+# One Activ square of 3.6 um with a GatPoly bar of 4.1 x 2.0 um across it, in a 5.0 um cell. The
+# bar passes the square by 0.25 um at both ends, since the rules want 0.18 um of GatPoly fill
+# beyond any Activ fill edge it covers, and keeps 0.9 um to the next cell's bar. The kit's sizes
+# (3.4 and 1.4 um) left the chip at 34.8% Activ and 14.9% GatPoly against 35% and 15%.
+fill = layout.create_cell("activ_gatpoly_fill")
+fill.shapes(layer(1, 22)).insert(pya.Box(round(0.25 / dbu), 0, round(3.85 / dbu), round(3.6 / dbu)))
+fill.shapes(layer(5, 22)).insert(pya.Box(0, round(0.8 / dbu), round(4.1 / dbu), round(2.8 / dbu)))
 
-
-activ = fill_cell("activ_fill", 1, 3.6, 3.6)
-gatpoly = fill_cell("gatpoly_fill", 5, 5.0, 1.6)
-
-# Activ squares of 3.6 um at a 5.0 um pitch and GatPoly bars of 5.0 x 1.6 um at 10.0 x 2.5 um,
-# both over the same area, in the arrangement of the kit's own filler. The kit's sizes (3.4 and
-# 1.4 um) left the chip at 34.8% Activ and 14.9% GatPoly against 35% and 15%.
-activ_box = pya.Box(0, 0, round(5.0 / dbu), round(5.0 / dbu))
-top.fill_region(area, activ.cell_index(), activ_box, pya.Point(0, 0))
-gatpoly_box = pya.Box(0, 0, round(10.0 / dbu), round(2.5 / dbu))
-top.fill_region(area, gatpoly.cell_index(), gatpoly_box, pya.Point(0, 0))
+fill_box = pya.Box(0, 0, round(5.0 / dbu), round(5.0 / dbu))
+top.fill_region(area, fill.cell_index(), fill_box, pya.Point(0, 0))
 
 layout.write(output)

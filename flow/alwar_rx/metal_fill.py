@@ -13,7 +13,7 @@ import pya
 SPACING = 0.42
 SQUARES = {8: 4.0, 10: 4.0, 30: 4.0, 50: 3.0, 67: 3.0}
 PITCH = 5.0
-OPENING = 0.15
+OPENING = 0.5
 MIN_AREA = 1.0
 TILE = 200.0
 SEAL_OFFSET = 70.0
@@ -62,7 +62,7 @@ def candidates(square):
 
 # Per layer, tile by tile
 # A fill shape keeps the fill spacing to drawn metal, pins and the kit's no-fill marks, loses
-# slivers narrower than 0.3 um and pieces under 1 um2.
+# every part narrower than the rules' 1 um fill width, and pieces under 1 um2.
 for number, square in SQUARES.items():
     candidate = candidates(square)
     processor = pya.TilingProcessor()
