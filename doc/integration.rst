@@ -265,7 +265,7 @@ Timing is checked at all three corners in both modes. Note that the kit's memory
 characterized at -55 C for the fast corner, so timing at the fast corner reads the memories at -55 C.
 
 Inside the chip the core supply reaches the cells through a core ring of two 10 um rings on TopMetal1
-and TopMetal2, 4 um apart and 6 um off the core, with the VDD ring inside the VSS ring. TopMetal2
+and TopMetal2, 5 um apart and 6 um off the core, with the VDD ring inside the VSS ring. TopMetal2
 straps of 12 um at a 40 um pitch cross the core, TopMetal1 straps of 2.2 um at 75.6 um feed the cell
 rails, and each partition's supply pins are its own TopMetal1 straps, which the top's TopMetal2 straps
 cross. In every grid tried so far, pdngen makes no VDD connection at the VDD pads themselves, and the

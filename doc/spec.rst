@@ -772,7 +772,7 @@ Die
 
 The die is a rectangle of 1.6:1 with a pad ring. Every side loses 320 um to the ring: 70 um of seal ring
 offset, a 70 um bond pad and the 180 um I/O cell. Inside it we leave 40 um for the core ring (two 10 um
-rings on TopMetal1 and TopMetal2 with 4 um between them, 6 um off the core), so the core is the die
+rings on TopMetal1 and TopMetal2 with 5 um between them, 6 um off the core), so the core is the die
 less 360 um on each side. Two rows set the size.
 
 The east edge holds the result port and SPI, 22 signal pads (``out_clk``, 16 ``res_data``,

@@ -21,8 +21,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal2}
 # The VDD ring goes inside the VSS ring. pdngen stops a strap 2 um short of any pad connection
 # that it overlaps only in part, even on its own net, and the inner ring's pad connections cross
 # the outer ring. So at the west and east pads the inner net's straps reach their ring far more
-# often, and VDD, which feeds the partitions, needs that more.
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+# often, and VDD, which feeds the partitions, needs that more. The rings are 5 um apart, since
+# the kit wants that much beside a TopMetal2 line wider than 5 um over a run of more than 50 um.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 6.0 -connect_to_pads -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins \
   -extend_to_core_ring
