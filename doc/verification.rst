@@ -204,7 +204,8 @@ by as many dropped ones).
      - R1, R8, cases 1, 2, 4
    * - ``lanes``
      - Lane 2's clock starts 3 us after the others, with its reset already released: the others must
-       not overflow while it waits. Lane 3 disabled (zero waves, channel mask), then a1 disabled (rotation skipped and flagged, phase 0),
+       not overflow while it waits. Every lane is released about 15 us before its clock starts, so all
+       four lane_stall bits must be set by then. Lane 3 disabled (zero waves, channel mask), then a1 disabled (rotation skipped and flagged, phase 0),
        both back through a lane reset. Lane 1's clock stopped right after the sample whose pop carries
        the last bin of an interval: that interval must come out exact, then the stall flag and no further
        record. Lane 1 disabled: the first record after the stall holds a frame across the other lanes'

@@ -1176,13 +1176,16 @@ module alwar_rx_tb;
 
     // Lane 2's clock starts 3 us after the others. Released with its clock stopped, it stays out of
     // the pop group until it has samples, so the others go on without an overflow.
+    // The LANES write of configure releases every lane about 15 us before its clock starts. Each lane
+    // then has no credit and no lane_ready for far more than 64 cycles, so all four stall flags must be
+    // set. A lane that left its reset holding a credit would never flag.
     lane_start(0, 1.3);
     lane_start(1, 6.1);
     lane_start(3, 8.8);
     #3us;
     lane_start(2, 3.7);
     #5us;
-    expect_status(32'd0, 32'h0000_F000, "lane 2 started late");
+    expect_status(32'hF << STATUS_STALL, 32'h0000_FF00, "lane 2 started late");
     start_acquisition();
     next_record(80);
     check_record(FIND, all, 8'd0, 8'd0, 1'b0);
