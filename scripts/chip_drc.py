@@ -84,36 +84,36 @@ for index, window in enumerate(windows):
 print(f"chip_drc: {len(windows)} windows of {arguments.window:g} um with {arguments.halo:g} um halo")
 
 
-def check(index):
+def check(index, name):
     folder = out / f"w{index:03d}"
-    results = {}
-    for name, deck in DECKS.items():
-        report = folder / f"{name}.lyrdb"
-        command = ["klayout", "-b", "-r", str(deck_folder / deck),
-                   "-rd", f"input={folder / 'window.gds'}", "-rd", f"topcell={top_name}_w{index:03d}",
-                   "-rd", f"report={report}", "-rd", f"log={folder / (name + '.drc.log')}",
-                   "-rd", "threads=1", "-rd", "run_mode=deep"]
-        start = time.time()
-        with open(folder / f"{name}.log", "w") as log:
-            try:
-                code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=TIME_LIMIT).returncode
-            except subprocess.TimeoutExpired:
-                code = "time-out"
-        # klayout exits 0 after an error in the deck, so its log is read too.
-        if code == 0 and "ERROR:" in (folder / f"{name}.log").read_text(errors="replace"):
-            code = "error in log"
-        results[name] = (code, time.time() - start)
-    return index, results
+    report = folder / f"{name}.lyrdb"
+    command = ["klayout", "-b", "-r", str(deck_folder / DECKS[name]),
+               "-rd", f"input={folder / 'window.gds'}", "-rd", f"topcell={top_name}_w{index:03d}",
+               "-rd", f"report={report}", "-rd", f"log={folder / (name + '.drc.log')}",
+               "-rd", "threads=1", "-rd", "run_mode=deep"]
+    start = time.time()
+    with open(folder / f"{name}.log", "w") as log:
+        try:
+            code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=TIME_LIMIT).returncode
+        except subprocess.TimeoutExpired:
+            code = "time-out"
+
+    # klayout exits 0 after an error in the deck, so its log is read too.
+    if code == 0 and "ERROR:" in (folder / f"{name}.log").read_text(errors="replace"):
+        code = "error in log"
+    if code == 0 and not report.is_file():
+        code = "no report"
+    return index, name, code, time.time() - start
 
 
+# The maximal deck takes about four times the main deck's time, so it goes first.
 failures = []
+runs = [(index, name) for name in ("maximal", "main") for index in range(len(windows))]
 with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-    for index, results in pool.map(check, range(len(windows))):
-        for name, (code, seconds) in results.items():
-            if code != 0 or not (out / f"w{index:03d}" / f"{name}.lyrdb").is_file():
-                failures.append(f"window {index} {name}: exit {code}")
-        print(f"chip_drc: window {index} " + ", ".join(f"{name} {seconds:.0f} s" for name, (_, seconds) in results.items()),
-              flush=True)
+    for index, name, code, seconds in pool.map(lambda run: check(*run), runs):
+        if code != 0:
+            failures.append(f"window {index} {name}: {code}")
+        print(f"chip_drc: window {index} {name} {seconds:.0f} s, exit {code}", flush=True)
 
 # Markers
 # A deep run reports a marker once in the cell where it lies, with that cell's placements.
