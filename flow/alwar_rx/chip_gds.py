@@ -47,6 +47,10 @@ def layer(number, datatype):
 for number in (1, 5, 6, 31):
     area -= pya.Region(top.shapes(layer(number, 0))).sized(margin)
 
+# The kit recommends 11.2 um from a pad opening to Activ.
+pads = pya.Region(top.begin_shapes_rec(layer(41, 0)))
+area -= pads.sized(round(11.2 / dbu))
+
 
 # Fill cell
 # One Activ square of 3.6 um with a GatPoly bar of 4.1 x 2.0 um across it, in a 5.0 um cell. The
