@@ -982,6 +982,19 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - 0 (router); sign-off drc 3 of 3
      - 791,420
      - alwar_rx/release14.rst
+   * - rel-15 (both levels)
+     - rx_channel and alwar_rx
+     - main at 320a4d3's flow (chip GDS fill and 5 um core rings), 0611617's bench
+     - the whole ``make signoff`` from an empty build, three top closing rounds; partition SIGNOFF PASS
+       (29), top SIGNOFF FAIL (29 passed, drc AFil.g and GFil.g, routing 'tool:' row open); nine
+       ``chip-drc`` windows without GFil.j, MxFil.a1 or TM2.bR
+     - -0.818 at the first closing check; +0.0026 at sign-off and flat
+     - 0 at sign-off
+     - +0.0591 at sign-off; +0.0052 flat
+     - 0
+     - sign-off drc 3 of 5 (AFil.g, GFil.g)
+     - 791,889
+     - alwar_rx/release15.rst
    * - abstract-negative-14
      - rx_channel
      - c095356

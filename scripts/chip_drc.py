@@ -81,7 +81,8 @@ for index, window in enumerate(windows):
     options.add_cell(cell.cell_index())
     layout.write(str(folder / "window.gds"), options)
     layout.prune_cell(cell.cell_index(), -1)
-print(f"chip_drc: {len(windows)} windows of {arguments.window:g} um with {arguments.halo:g} um halo")
+size = "given" if arguments.box else f"of {arguments.window:g} um"
+print(f"chip_drc: {len(windows)} windows {size} with {arguments.halo:g} um halo")
 
 
 def check(index, name):

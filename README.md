@@ -18,6 +18,26 @@ and runs/alwar_rx/rel14_route.png the latest one (rel-14).
 
 ## Status
 
+**Latest run, rel-15 (runs/alwar_rx/release15.rst, `make signoff` from an empty build at 320a4d3's
+flow, the fill scripts changed during its closing rounds):** the chip GDS now has no GFil.j,
+M1Fil.a1 or TM2.bR marker at the places where the kit's decks found them in rel-14 (nine windows of
+`make chip-drc`'s script, runs/alwar_rx/rel15_chip_drc.txt), but the new fill misses the global
+Activ and GatPoly densities, so the top's full sign-off reads **SIGNOFF FAIL** (29 passed, drc fails
+AFil.g and GFil.g, routing 'tool:' row open; setup +0.002577 ns, hold +0.059077 ns, 281.66 mW,
+runs/alwar_rx/rel15_signoff.txt). The partition is SIGNOFF PASS (29) again from a rebuild from RTL.
+The figures below, and the rel-14 lines, are of the previous layout unless they name rel-15.
+
+Known issues of the chip GDS (rel-15, kit decks run by scripts/chip_drc.py, not by sign-off):
+
+- alwar_rx:drc:rule/AFil.g and rule/GFil.g (sign-off): the fill's 11.2 um margin round the pad
+  openings takes about 0.9 mm2 from the Activ and GatPoly fill; not repaired.
+- alwar_rx:chip_drc:rule/M2Fil.b, M3Fil.b, M4Fil.b: 32, 12 and 2 markers of fill closer than 0.42 um
+  in the window at (1058.65, 1845.73) to (1358.65, 2145.73) um; cause not read.
+- alwar_rx:chip_drc:rule/Pad.kR, Pad.fR_M2 to Pad.fR_TM2 and Pad.d1R at the kit's bond pads, and
+  Acute markers in the pad ring's south-west corner (186.4, 199.9) um; not repaired.
+- The whole-chip `make chip-drc` (40 windows, both decks) has not finished on any chip GDS; on
+  rel-15's first chip GDS 25 windows of the maximal deck took 70 minutes before it was stopped.
+
 **The design is not signed off.** The latest layout is of main's design at both levels: the
 partition in rel-11 (runs/rx_channel/release11.rst), signed off again unchanged in rel-14, and the top
 in rel-14 (runs/alwar_rx/release14.rst), laid out on the views branch at 1148c07 (merged into main
@@ -69,6 +89,13 @@ test that fails on the RTL before its repair and passes after it:
   (runs/alwar_rx/scan_enable.rst); 4bf135a lists the lane data's capture path, live in shift mode
   since then, among the crossings.
 
+The top bench's `lanes` run now requires all four `lane_stall` bits after the bring-up release
+with the lane clocks stopped (0611617), which fails on the mutant `credit[lane] <= 5'd1` at
+rtl/lane_pop_control.sv line 166 (seeds 1 to 3 and from zeros, a probing build) and passes on the RTL
+(sign-off's bench 19 of 19 in rel-15). A release of one lane alone with its clock stopped is not
+checked for the flag, and the extra pop of an empty FIFO that the mutant makes when a lane clock
+stops is not seen by any record check.
+
 Verification on main's RTL (doc/verification.rst): partition bench 14 of 14, lines 250 of 250,
 branches 138 of 138, mutants 29 of 30 and 18 of 20 (rx-function-11, ae4f81e); top bench 19 of 19,
 lines 99.2%, branches 98.6%, mutants 30 of 30 and 19 of 20, the one survivor (`map_walk.sv:69`)
@@ -83,12 +110,13 @@ runs (1148c07), and the top bench's other eleven runs pass from zeros, all ones 
 states (random-starts-13 and -14).
 
 CI: `bash .ci/run` on a clean clone with an empty HOME (4 cores, beside the runs): CI PASS on
-1148c07 in 1,996 s and on 12f4f5c (its successors change records and documents only) in 1,980 s, with
+35c0f1d in 2,236 s (with `make chip-drc-selftest`; later commits change the fill scripts, the
+chip DRC script's message and records), on 1148c07 in 1,996 s and on 12f4f5c (its successors change records and documents only) in 1,980 s, with
 `make bench-depth` (12 of 12 runs).
 
 Open work:
 
-- `core_clk` budget at the top (rel-14's project report, signoff/pending): the top's registers arrive
+- `core_clk` budget at the top (rel-14's project report, signoff/pending; rel-15 reads 0.274 ns): the top's registers arrive
   0.043 ns before and 0.223 ns after the partitions' span at slow (0.267 ns against 0.25 ns); rel-13's
   report on rel-12's layout read 0.200 ns. The partitions' registers now arrive 0.016 to 0.038 ns
   earlier, the top's latest register at the same 4.49 ns. The clock balancing at the tree stage made
@@ -212,7 +240,7 @@ partition and on the synthesized top, the partition's flow through placement wit
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan
 and scan check (scripts/check_floorplan.tcl) with its bad cases, the four-state reset check
 (tests/xcheck/run.sh --selftest) and the closing rounds' test of a sign-off timing run
-(`make closing-selftest`, on tests/cases/closing). It ends with `CI PASS` or `CI FAIL`.
+(`make closing-selftest`, on tests/cases/closing) and the chip DRC check's self-test (`make chip-drc-selftest`). It ends with `CI PASS` or `CI FAIL`.
 
 Other targets: `make rx_channel-place`, `make alwar_rx-place` (each stage has its own target, and each
 database is kept under build/), `make signoff` (every level from RTL to GDS, the full sign-off runs and
