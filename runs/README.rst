@@ -984,7 +984,7 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - alwar_rx/release14.rst
    * - rel-15 (both levels)
      - rx_channel and alwar_rx
-     - main at 320a4d3's flow (chip GDS fill and 5 um core rings), 0611617's bench
+     - main at fe5cad4's flow (chip GDS fill and 5 um core rings), 0611617's bench
      - the whole ``make signoff`` from an empty build, three top closing rounds; partition SIGNOFF PASS
        (29), top SIGNOFF FAIL (29 passed, drc AFil.g and GFil.g, routing 'tool:' row open); nine
        ``chip-drc`` windows without GFil.j, MxFil.a1 or TM2.bR

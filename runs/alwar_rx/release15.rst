@@ -19,7 +19,7 @@ recommended rules found three faults in rel-14's chip GDS (commit 6da13ef) that 
 Change
 ------
 
-- e418306 and 320a4d3, chip GDS (flow/alwar_rx/chip_gds.py, flow/alwar_rx/metal_fill.py): one fill
+- e418306 and fe5cad4, chip GDS (flow/alwar_rx/chip_gds.py, flow/alwar_rx/metal_fill.py): one fill
   cell with a 3.6 um Activ square and a 4.1 x 2.0 um GatPoly bar across it (0.25 um beyond each side),
   Activ fill 11.2 um off pad openings; the metal fill keeps only rectangles at least 1 um wide of its
   cut squares, cuts other pieces into 1.5 um strips, and fills what is left with smaller squares.
@@ -39,10 +39,10 @@ Run
 A new checkout at 6da13ef with these commits and an empty build folder, ``make signoff
 NUM_CORES=11 RX_NUM_CORES=6 SIGNOFF_RX_JOBS=3``, started at 00:39. The partition was laid out from
 RTL again. The fill scripts were changed while the top's closing rounds ran: round 1 streamed its
-chip GDS with e418306's fill and round 2 with 320a4d3's, so the stage keys of this build name the
+chip GDS with e418306's fill and round 2 with fe5cad4's, so the stage keys of this build name the
 earlier scripts and a ``make signoff`` at the final commit redoes the top from its final stage.
-Round 1 streamed its chip GDS with a version of the fill between e418306 and 320a4d3 that was not
-committed, and rounds 2 and 3 with 320a4d3's. Three closing rounds ran (the checks after rounds 1
+Round 1 streamed its chip GDS with a version of the fill between e418306 and fe5cad4 that was not
+committed, and rounds 2 and 3 with fe5cad4's. Three closing rounds ran (the checks after rounds 1
 and 2 read -0.033 and -0.043 ns at slow), then the full sign-off of both levels, ``make reports``
 and the rest of the target. The full ``make chip-drc`` (40 windows) was not run on the closed chip
 GDS: on rel-15's first chip GDS it ran 25 of its 40 maximal-deck windows in 70 minutes before it was

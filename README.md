@@ -18,7 +18,7 @@ and runs/alwar_rx/rel14_route.png the latest one (rel-14).
 
 ## Status
 
-**Latest run, rel-15 (runs/alwar_rx/release15.rst, `make signoff` from an empty build at 320a4d3's
+**Latest run, rel-15 (runs/alwar_rx/release15.rst, `make signoff` from an empty build at fe5cad4's
 flow, the fill scripts changed during its closing rounds):** the chip GDS now has no GFil.j,
 M1Fil.a1 or TM2.bR marker at the places where the kit's decks found them in rel-14 (nine windows of
 `make chip-drc`'s script, runs/alwar_rx/rel15_chip_drc.txt), but the new fill misses the global
