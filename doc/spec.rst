@@ -355,12 +355,53 @@ after the lane FIFO, the bin pipeline, the updates still queued, the reference r
 the prefill. The reference read and the first slots wait for free bank cycles and for the first pairs
 of the walk, so the time depends on the map, and above depth 4 also on the gather's header rule (see
 `Gather lead`_). A record whose rotation is skipped (a1 absent) waits for no reference read or vectoring,
-so its header can come sooner. In chip-level simulations of legal input, the rising ``out_clk`` edge of
-the header came 97 to 135 core cycles after the capture of that sample by the latest lane at depth 2,
-116 to 159 at depth 4 with rotation used (other settings not measured), and 98 to 235 at depth 8.
-At the shortest interval a record ends at most 135 + 2,056 = 2,191 cycles after the last sample at
-depth 2, 540 cycles (20%) before the interval is over, and at most 235 + 2,056 = 2,291 cycles after it
-at depth 8, 440 cycles (16%) before.
+so its header can come sooner.
+
+The design keeps the rising ``out_clk`` edge of the header within 144 core cycles of the capture of that
+sample by the latest lane popped with it at depth 2, within 180 at depth 4 and within 285 at depth 8
+(chip-level simulations of legal input gave 97 to 136, 116 to 159 and 98 to 235). At depth 2, which the
+chip uses, the waits add up as follows, each taken at its worst for a map that keeps the map rule and up
+to two late samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Wait at depth 2
+     - Core cycles
+   * - capture to the last bin at the partition outputs: the FIFO write one lane period later, two
+       synchronizer stages of which the first can resolve a cycle late, then ``lane_ready``, credit,
+       ``lane_pop``, the partition's pop register and the FFT output (77.5 ns)
+     - 10.3
+   * - two register slices and the map read, to the interval's close and the last push into the queues
+     - 3
+   * - updates still queued, then the next interval's first kept run, until a bank cycle is free for
+       the reference read
+     - 24
+   * - reference read and vectoring (22 cycles), then the phasors of slots 0 to 2 on the two CORDICs,
+       to the start of slot 2
+     - 68
+   * - slot 2's third wave into the result FIFO, the twelfth word of the prefill
+     - 32
+   * - result port phase and the header's ``out_clk`` edge
+     - 5
+   * - an SPI map access that goes ahead of the walk and delays the third pair by four cycles
+     - 1
+   * - total
+     - 143.3
+
+At depth 4 the walk and the slot reads set the bound instead. The first slot's pair can lie at position
+3 x ``QUEUE_DEPTH`` = 12 in arrival order, and with the lookups taking three map cycles in four the walk
+may bring it only 60 cycles after the interval's close. Its bank read can then wait 29 cycles for a free
+cycle, and slot 2 starts at most 125 cycles after the close, 129 behind an SPI map access. At depth 8 the
+header rule waits for eight pairs. A walk whose FIFO filled up stops until the reference read, up to 60
+cycles after the close, and can then have 3 x ``QUEUE_DEPTH`` + 9 = 33 positions left to read. The
+gather then sends the header at most 209 cycles after the close (two SPI map accesses included), and its
+``out_clk`` edge follows at most 62 cycles later.
+
+At the shortest interval a record therefore ends at most 144 + 2,056 = 2,200 cycles after the last sample
+at depth 2, 530 cycles (19%) before the interval is over. At depth 4 it ends at most 2,236 cycles after
+it, 494 cycles (18%) before, and at depth 8 at most 2,341 cycles after it, 389 cycles (14%) before.
 
 .. list-table::
    :header-rows: 1
