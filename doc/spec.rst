@@ -358,8 +358,8 @@ of the walk, so the time depends on the map, and above depth 4 also on the gathe
 so its header can come sooner.
 
 The design keeps the rising ``out_clk`` edge of the header within 144 core cycles of the capture of that
-sample by the latest lane popped with it at depth 2, within 180 at depth 4 and within 285 at depth 8
-(chip-level simulations of legal input gave 97 to 136, 116 to 159 and 98 to 235). At depth 2, which the
+sample by the latest lane popped with it at depth 2, within 180 at depth 4 and within 285 at depth 8.
+At depth 2, which the
 chip uses, the waits add up as follows, each taken at its worst for a map that keeps the map rule and up
 to two late samples.
 
@@ -385,7 +385,8 @@ to two late samples.
      - 32
    * - result port phase and the header's ``out_clk`` edge
      - 5
-   * - an SPI map access that goes ahead of the walk and delays the third pair by four cycles
+   * - an SPI map access that goes ahead of the walk and delays the third pair by four cycles, of
+       which the slot reads' own wait covers three
      - 1
    * - total
      - 143.3
