@@ -385,8 +385,8 @@ to two late samples.
      - 32
    * - result port phase and the header's ``out_clk`` edge
      - 5
-   * - an SPI map access that goes ahead of the walk and delays the third pair by four cycles, of
-       which the slot reads' own wait covers three
+   * - an SPI map access that goes ahead of the walk, which delays the third pair by four cycles and
+       the start of slot 2 by one
      - 1
    * - total
      - 143.3
