@@ -81,7 +81,8 @@ ci: ci-models ci-xcheck closing-selftest chip-drc-selftest formal formal-bank-ad
 # others. The partition's sign-off runs beside the top's flow and closing rounds, on cores that the
 # top's flow leaves (SIGNOFF_RX_JOBS). The top's sign-off starts only after it, since its layout
 # and LVS checks read the partition's sign-off report (side by side, rel-6's top run found no such
-# report and stopped those two checks with an error).
+# report and stopped those two checks with an error). The kit-deck check of the chip GDS runs beside
+# the top's sign-off at a lower priority, since most of that sign-off's hour is a DRC on one core.
 SIGNOFF_RX_JOBS ?= 4
 signoff: rx_channel-abstract
 	status=0; flow=0; mkdir -p $(SO_OUT); \
@@ -91,6 +92,7 @@ signoff: rx_channel-abstract
 	wait $$rx || status=1; \
 	cat $(SO_OUT)/rx_channel.log; \
 	[ $$flow -eq 0 ] || exit 1; \
+	nice -n 10 $(MAKE) --no-print-directory chip-drc > $(SO_OUT)/chip_drc.log 2>&1 & chip=$$!; \
 	$(SIGNOFF) run signoff/alwar_rx.toml -j $(NUM_CORES) --out $(SO_OUT)/alwar_rx || status=1; \
 	$(MAKE) --no-print-directory reports REPORT_SIGNOFF=$(SO_OUT) \
 	  REPORT_RX_SPEF_SLOW=$(SO_OUT)/rx_channel/parasitics/slow_1p08V_125C.spef \
@@ -99,7 +101,8 @@ signoff: rx_channel-abstract
 	  REPORT_TOP_SPEF_FAST=$(SO_OUT)/alwar_rx/parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_SIGNOFF=$(SO_OUT) || status=1; \
 	$(MAKE) --no-print-directory reports-selftest reports-xcheck || status=1; \
-	$(MAKE) --no-print-directory chip-drc || status=1; \
+	wait $$chip || status=1; \
+	cat $(SO_OUT)/chip_drc.log; \
 	exit $$status
 
 .PHONY: help

@@ -811,13 +811,16 @@ marker counts only where it touches its window, because the cut itself breaks ru
 A marker on a window's edge can count twice. Seal.n is not judged in windows, since every cut breaks
 the Passiv ring around the seal ring, and sign-off's whole-chip run of the main deck judges it.
 The check ends with ``PASS`` only without a counted marker, and a window whose deck crashes, writes
-no report or logs an error fails it. ``make signoff`` runs it last.
+no report or logs an error fails it. ``make signoff`` runs it beside the top's sign-off.
 
-``make chip-drc-selftest`` runs in CI. The check must find the three faults of ``bad.gds`` (GatPoly
-fill flush with the Activ fill under it, a Metal1 fill piece 0.6 um wide, and a 3 um TopMetal2 line
-4 um beside a 10 um one over 100 um), and nothing on a 400 um die that has been through the chip GDS
-steps (seal ring, Activ and GatPoly fill, metal fill and the kit's TopMetal fill). Both layouts are
-written by ``tests/cases/chip_drc/cases.py``.
+``make chip-drc-selftest`` runs in CI. The check must find the four faults of ``bad.gds`` (GatPoly
+fill flush with the Activ fill under it, a Metal1 fill piece 0.6 um wide, two Metal2 fill pieces
+0.3 um apart, and a 3 um TopMetal2 line 4 um beside a 10 um one over 100 um), and nothing on a 400 um
+die that has been through the chip GDS steps (seal ring, Activ and GatPoly fill, metal fill and the
+kit's TopMetal fill). On each metal the die has two wires beside one fill square that leave it two
+parts joined by a neck 0.8 um wide and 0.3 um long. The metal fill of fe5cad4 opened such a neck
+and kept both parts 0.3 um apart, and the die then failed on M1Fil.b, M2Fil.b, M3Fil.b and M4Fil.b.
+Both layouts are written by ``tests/cases/chip_drc/cases.py``.
 
 Continuous integration
 ----------------------
@@ -828,7 +831,7 @@ Continuous integration
   ``model/gather_model.py``);
 - the four-state reset check with its broken copies (``tests/xcheck/run.sh --selftest``);
 - the closing rounds' test of a sign-off timing run on its cases (``make closing-selftest``);
-- the chip DRC check on its two layouts (``make chip-drc-selftest``, about a minute);
+- the chip DRC check on its two layouts (``make chip-drc-selftest``, about two minutes);
 - the partition's formal proofs (``make formal``, seven cases, about 21 s);
 - ``signoff run --only lock,design,bench,coverage,mutants`` on both levels;
 - the top bench at queue depths 2, 4 and 8 (``make bench-depth``, three depths side by side);

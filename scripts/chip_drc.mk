@@ -23,7 +23,7 @@ chip-drc-selftest:
 	status=0; \
 	$(PYTHON_EXE) scripts/chip_drc.py $(CHIP_DRC_TEST)/bad.gds $(CHIP_DRC_TEST)/bad --jobs 1; got=$$?; \
 	[ $$got -eq 1 ] || { echo "chip-drc-selftest: FAIL bad.gds gave exit $$got, wanted 1"; status=1; }; \
-	for rule in GFil.j M1Fil.a1 TM2.bR; do \
+	for rule in GFil.j M1Fil.a1 M2Fil.b TM2.bR; do \
 	  grep -q "^rule $$rule: [0-9]* markers" $(CHIP_DRC_TEST)/bad/summary.txt \
 	    || { echo "chip-drc-selftest: FAIL bad.gds without $$rule"; status=1; }; \
 	done; \

@@ -53,13 +53,14 @@ area -= pads.sized(round(11.2 / dbu))
 
 
 # Fill cell
-# One Activ square of 3.6 um with a GatPoly bar of 4.1 x 2.0 um across it, in a 5.0 um cell. The
-# bar passes the square by 0.25 um at both ends, since the rules want 0.18 um of GatPoly fill
-# beyond any Activ fill edge it covers, and keeps 0.9 um to the next cell's bar. The kit's sizes
-# (3.4 and 1.4 um) left the chip at 34.8% Activ and 14.9% GatPoly against 35% and 15%.
+# An Activ rectangle of 3.6 x 4.4 um with a GatPoly bar of 4.1 x 3.0 um across it, in a 5.0 um
+# cell. The bar passes the Activ by 0.25 um at both ends, since the rules want 0.18 um of GatPoly
+# fill beyond any Activ fill edge it covers, and keeps 0.9 um to the next cell's bar. The kit's
+# sizes (3.4 and 1.4 um) leave the chip under its global Activ and GatPoly densities (35% and
+# 15%), since no fill may lie within 11.2 um of the bond pads' openings.
 fill = layout.create_cell("activ_gatpoly_fill")
-fill.shapes(layer(1, 22)).insert(pya.Box(round(0.25 / dbu), 0, round(3.85 / dbu), round(3.6 / dbu)))
-fill.shapes(layer(5, 22)).insert(pya.Box(0, round(0.8 / dbu), round(4.1 / dbu), round(2.8 / dbu)))
+fill.shapes(layer(1, 22)).insert(pya.Box(round(0.25 / dbu), 0, round(3.85 / dbu), round(4.4 / dbu)))
+fill.shapes(layer(5, 22)).insert(pya.Box(0, round(0.7 / dbu), round(4.1 / dbu), round(3.7 / dbu)))
 
 fill_box = pya.Box(0, 0, round(5.0 / dbu), round(5.0 / dbu))
 top.fill_region(area, fill.cell_index(), fill_box, pya.Point(0, 0))

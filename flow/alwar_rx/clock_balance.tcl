@@ -124,28 +124,58 @@ set inner [::inner_latency]
 utl::info FLW 521 [format "Ungated registers %.3f ns, partition inner latency %.3f ns." $target $inner]
 
 # Partitions against the top
-# The four branches are built alike, so they get one correction: delay cells ahead of the
-# partition tree's root when the partitions are early, or ahead of the top's own tree when they
-# are late. The gated registers are balanced afterwards against the result.
-set pin_latencies {}
-foreach pin $::partition_clock_pins {
-  lassign $pin name terminal
-  lappend pin_latencies [::slow_latency [get_pins $name/$terminal]]
+# The four branches are built alike, so they get one correction: cells ahead of the partition
+# tree's root when the partitions are early, or delay cells ahead of the top's own tree when they
+# are late. Early partitions take delay cells of about 0.2 ns and, for a last step under 0.15 ns, a
+# buffer (0.14 ns on rel-15's placement), until they are less than 0.05 ns early. The gated
+# registers are balanced afterwards against the result.
+#
+# Two allowances come from sign-off's extraction of rel-15's routed layout at slow. The
+# partitions' registers arrived 0.245 ns earlier against the top's ungated registers than this
+# estimate said (estimate 4.545 against 4.495 ns, extraction 4.165 ns in the middle of their span
+# against 4.375 ns), mostly on the branches' long wires, which carry a double-width rule that the
+# placement estimate does not know. And the top's ungated registers spread further late than
+# early (4.002 to 4.523 ns about their mean of 4.375 ns), so the partitions are aimed 0.11 ns
+# before that mean to centre their span in the top's.
+set branch_allowance 0.245
+set centre_allowance 0.11
+proc ::partition_offset {target inner} {
+  set pin_latencies {}
+  foreach pin $::partition_clock_pins {
+    lassign $pin name terminal
+    lappend pin_latencies [::slow_latency [get_pins $name/$terminal]]
+  }
+  set pin_mean [expr {[tcl::mathop::+ {*}$pin_latencies] / [llength $pin_latencies]}]
+  utl::info FLW 523 [format "Partition pins at %.3f to %.3f ns, registers at %.3f ns." \
+    [tcl::mathfunc::min {*}$pin_latencies] [tcl::mathfunc::max {*}$pin_latencies] [expr {$pin_mean + $inner}]]
+  return [expr {$target - $inner - $pin_mean}]
 }
-set pin_mean [expr {[tcl::mathop::+ {*}$pin_latencies] / [llength $pin_latencies]}]
-set count [expr {int(round(($target - $inner - $pin_mean) / $step))}]
-utl::info FLW 523 [format "Partition pins at %.3f to %.3f ns, registers at %.3f ns, %d delay cells." \
-  [tcl::mathfunc::min {*}$pin_latencies] [tcl::mathfunc::max {*}$pin_latencies] [expr {$pin_mean + $inner}] $count]
-if {$count > 0} {
-  ::add_delay_ahead [list partition_clock_root/A] $count
-} elseif {$count < 0} {
+
+set offset [::partition_offset [expr {$target - $centre_allowance}] [expr {$inner - $branch_allowance}]]
+if {$offset > 0.05} {
+  for {set cells 0} {$offset > 0.05 && $cells < 12} {incr cells} {
+    set cell [expr {$offset > 0.15 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    set number [incr ::clock_delay_count]
+    set root [sta::sta_to_db_pin [get_pins partition_clock_root/A]]
+    lassign [[$root getInst] getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins partition_clock_root/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_delay$number -net_name clock_delay_net$number
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    set offset [::partition_offset [expr {$target - $centre_allowance}] [expr {$inner - $branch_allowance}]]
+  }
+  utl::info FLW 526 [format "%d cells ahead of the partition tree, %.3f ns left." $cells $offset]
+} elseif {$offset < -0.1} {
+  set count [expr {int(round(-$offset / $step))}]
   set loads {}
   foreach load [get_pins -of_objects [get_nets $::clock_trunk_end] -filter "direction == input"] {
     if {[get_full_name $load] ne "partition_clock_root/A"} {
       lappend loads [get_full_name $load]
     }
   }
-  ::add_delay_ahead $loads [expr {-$count}]
+  ::add_delay_ahead $loads $count
+  utl::info FLW 526 [format "%d delay cells ahead of the top's tree." $count]
 }
 set means [::latency_means]
 set target [dict get $means ""]

@@ -6,7 +6,9 @@
 # spacing (0.42 um). This fill cuts grids of squares to the free area in passes, each pass in what
 # the ones before leave. Of a cut square only rectangles at least 1 um wide are kept, because other
 # pieces had necks and notches under the rules' 1 um width and 0.42 um space. Such a piece is cut
-# into strips of 1.5 um with 0.45 um between them, and the strips' rectangles are kept too. The first pass has
+# into strips of 1.5 um with 0.45 um between them, and the strips' rectangles are kept too. Opening
+# a neck can leave two pieces of one square closer than the fill spacing, so pieces of a pass that
+# break the spacing among themselves are dropped. The first pass has
 # 4.0 um squares on a 5.0 um pitch, 4.2 um on Metal2, which needs the most, and 3.0 um on Metal4
 # and Metal5, whose wires and straps already cover more (with 4.0 um there, Metal4 came to 59.6%
 # of the die against the rules' 60% at most). Squares of 1.5 um on a 2.0 um pitch follow on
@@ -26,7 +28,9 @@ PASSES = {
 OPENING = 0.5
 STRIP = 1.5
 STRIP_PITCH = 1.95
-TILE = 200.0
+# A multiple of every pass's pitch, so that no square crosses a tile's edge and squares of
+# neighbouring tiles keep at least 0.45 um apart.
+TILE = 310.0
 SEAL_OFFSET = 70.0
 
 layout = pya.Layout()
@@ -81,7 +85,7 @@ for number, passes in PASSES.items():
     processor = pya.TilingProcessor()
     processor.dbu = dbu
     processor.tile_size(TILE, TILE)
-    processor.tile_origin(0, 0)
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
     processor.tile_border(SPACING + 0.1, SPACING + 0.1)
     processor.threads = 4
     processor.input("metal", layout, top.cell_index(), layout.layer(number, 0))
@@ -100,11 +104,13 @@ for number, passes in PASSES.items():
       var blocked = (metal + pin).merged.sized(spacing) + nofill + block + trans;
       var cut = ((grid0 & _tile.bbox) - blocked).sized(-opening).sized(opening);
       var shapes = cut.rectangles() + (cut.non_rectangles() & strips).sized(-opening).sized(opening).rectangles();
+      shapes = shapes.not_interacting(shapes.space_check(spacing).polygons(1));
     """
     for index in range(1, len(grids)):
         script += f"""
       cut = ((grid{index} & _tile.bbox) - blocked - shapes.sized(spacing)).sized(-opening).sized(opening);
-      shapes = shapes + cut.rectangles() + (cut.non_rectangles() & strips).sized(-opening).sized(opening).rectangles();
+      var added = cut.rectangles() + (cut.non_rectangles() & strips).sized(-opening).sized(opening).rectangles();
+      shapes = shapes + added.not_interacting(added.space_check(spacing).polygons(1));
     """
     processor.queue(script + "_output(fill, shapes);")
     processor.execute(f"metal fill {number}")
