@@ -808,7 +808,9 @@ slit rules with it, and its run of the main deck on the chip GDS did not show a 
 rule (TM2.bR) that the main deck finds when run alone. ``make chip-drc`` runs both decks with all their rules on the chip GDS in windows of
 600 um (``scripts/chip_drc.py``). Each window is cut out with a 30 um halo and checked alone, and a
 marker counts only where it touches its window, because the cut itself breaks rules in the halo.
-A marker on a window's edge can count twice. Seal.n is not judged in windows, since every cut breaks
+A marker on a window's edge can count twice. A marker that reaches the cut's own edge inside the die,
+such as the acute corner that a cut through a slanted edge leaves, is the cut's and is left to the
+neighbouring window, inside whose cut it lies; one that reaches further into the window counts. Seal.n is not judged in windows, since every cut breaks
 the Passiv ring around the seal ring, and sign-off's whole-chip run of the main deck judges it.
 The check ends with ``PASS`` only without a counted marker, and a window whose deck crashes, writes
 no report or logs an error fails it. ``make signoff`` runs it beside the top's sign-off.
@@ -820,7 +822,9 @@ die that has been through the chip GDS steps (seal ring, Activ and GatPoly fill,
 kit's TopMetal fill). On each metal the die has two wires beside one fill square that leave it two
 parts joined by a neck 0.8 um wide and 0.3 um long. The metal fill of fe5cad4 opened such a neck
 and kept both parts 0.3 um apart, and the die then failed on M1Fil.b, M2Fil.b, M3Fil.b and M4Fil.b.
-Both layouts are written by ``tests/cases/chip_drc/cases.py``.
+``bad.gds`` is checked a second time in windows of 60 um, which cut its faults and its long TopMetal2
+marker at window edges, and must show the same four rules. Both layouts are written by
+``tests/cases/chip_drc/cases.py``.
 
 Continuous integration
 ----------------------

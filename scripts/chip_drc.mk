@@ -23,9 +23,12 @@ chip-drc-selftest:
 	status=0; \
 	$(PYTHON_EXE) scripts/chip_drc.py $(CHIP_DRC_TEST)/bad.gds $(CHIP_DRC_TEST)/bad --jobs 1; got=$$?; \
 	[ $$got -eq 1 ] || { echo "chip-drc-selftest: FAIL bad.gds gave exit $$got, wanted 1"; status=1; }; \
-	for rule in GFil.j M1Fil.a1 M2Fil.b TM2.bR; do \
-	  grep -q "^rule $$rule: [0-9]* markers" $(CHIP_DRC_TEST)/bad/summary.txt \
-	    || { echo "chip-drc-selftest: FAIL bad.gds without $$rule"; status=1; }; \
+	$(PYTHON_EXE) scripts/chip_drc.py $(CHIP_DRC_TEST)/bad.gds $(CHIP_DRC_TEST)/bad_small --window 60 --jobs 4; \
+	for summary in bad bad_small; do \
+	  for rule in GFil.j M1Fil.a1 M2Fil.b TM2.bR; do \
+	    grep -q "^rule $$rule: [0-9]* markers" $(CHIP_DRC_TEST)/$$summary/summary.txt \
+	      || { echo "chip-drc-selftest: FAIL bad.gds without $$rule in $$summary"; status=1; }; \
+	  done; \
 	done; \
 	$(PYTHON_EXE) scripts/chip_drc.py $(CHIP_DRC_TEST)/chip.gds $(CHIP_DRC_TEST)/chip --window 200 --jobs 4; got=$$?; \
 	[ $$got -eq 0 ] || { echo "chip-drc-selftest: FAIL small die gave exit $$got, wanted 0"; status=1; }; \

@@ -1,10 +1,15 @@
 # Kit DRC of a chip GDS in windows: the main deck with its recommended rules, and the maximal deck
 # with its fill and latch-up rules, which sign-off leaves out above 10,000 cells.
 # $PYTHON_EXE scripts/chip_drc.py CHIP.gds OUT_DIR [--window UM] [--halo UM] [--jobs N] [--box X0,Y0,X1,Y1]
+#   [--tally]
 #
 # Each window is cut out of the GDS with a halo and checked alone. A marker counts when it touches
 # the window itself, so that what the cut breaks in the halo is not counted and every place is
-# still checked once. Exit 0 with no marker, 1 with markers, 2 when a window could not be checked.
+# still checked once. A marker that reaches the cut's own edge inside the die is the cut's, such as
+# the acute corner where a slanted edge is cut, and is left to the neighbouring window when it lies
+# inside that window's cut; a longer one counts. --tally reads the reports of an earlier run in
+# OUT_DIR again.
+# Exit 0 with no marker, 1 with markers, 2 when a window could not be checked.
 import argparse
 import concurrent.futures
 import os
@@ -33,6 +38,7 @@ parser.add_argument("--window", type=float, default=600.0)
 parser.add_argument("--halo", type=float, default=30.0)
 parser.add_argument("--jobs", type=int, default=8)
 parser.add_argument("--box", action="append", default=[])
+parser.add_argument("--tally", action="store_true")
 arguments = parser.parse_args()
 
 deck_folder = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/drc"
@@ -43,7 +49,7 @@ for deck in DECKS.values():
 
 out = Path(arguments.out).resolve()
 out.mkdir(parents=True, exist_ok=True)
-for old in out.glob("w*"):
+for old in [] if arguments.tally else out.glob("w*"):
     for path in sorted(old.rglob("*"), reverse=True):
         path.unlink() if path.is_file() else path.rmdir()
     old.rmdir()
@@ -71,7 +77,7 @@ else:
         x += arguments.window
 
 # Cut-outs
-for index, window in enumerate(windows):
+for index, window in enumerate([] if arguments.tally else windows):
     folder = out / f"w{index:03d}"
     folder.mkdir()
     cut = window.enlarged(arguments.halo, arguments.halo) & die
@@ -109,7 +115,7 @@ def check(index, name):
 
 # The maximal deck takes about four times the main deck's time, so it goes first.
 failures = []
-runs = [(index, name) for name in ("maximal", "main") for index in range(len(windows))]
+runs = [] if arguments.tally else [(index, name) for name in ("maximal", "main") for index in range(len(windows))]
 with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
     for index, name, code, seconds in pool.map(lambda run: check(*run), runs):
         if code != 0:
@@ -129,12 +135,24 @@ def placements(database, cell_id, known):
     return known[cell_id]
 
 
+def on_cut_edge(box, window, cut, slack=0.001):
+    halo = arguments.halo
+    return ((box.left <= cut.left + slack and cut.left > die.left + slack and box.right < window.left + halo)
+            or (box.right >= cut.right - slack and cut.right < die.right - slack and box.left > window.right - halo)
+            or (box.bottom <= cut.bottom + slack and cut.bottom > die.bottom + slack and box.top < window.bottom + halo)
+            or (box.top >= cut.top - slack and cut.top < die.top - slack and box.bottom > window.top - halo))
+
+
 counted = {}
 places = {}
+cut_edge = 0
 for index, window in enumerate(windows):
+    cut = window.enlarged(arguments.halo, arguments.halo) & die
     for name in DECKS:
         path = out / f"w{index:03d}" / f"{name}.lyrdb"
         if not path.is_file():
+            if arguments.tally:
+                failures.append(f"window {index} {name}: no report")
             continue
         database = rdb.ReportDatabase("")
         database.load(str(path))
@@ -160,7 +178,9 @@ for index, window in enumerate(windows):
                 continue
             for placement in placements(database, item.cell_id(), known):
                 placed = box.transformed(placement)
-                if placed.touches(window):
+                if on_cut_edge(placed, window, cut):
+                    cut_edge += 1
+                elif placed.touches(window):
                     counted[rule] = counted.get(rule, 0) + 1
                     places.setdefault(rule, []).append(placed.center())
 
@@ -170,6 +190,7 @@ for rule in sorted(counted):
     lines.append(f"rule {rule}: {counted[rule]} markers at {where}")
 for rule, reason in WHOLE_DIE.items():
     lines.append(f"rule {rule}: not judged in windows, {reason}")
+lines.append(f"{cut_edge} markers on a cut's edge inside the die, left to the neighbouring windows")
 for failure in failures:
     lines.append(f"not checked: {failure}")
 if failures:
