@@ -91,13 +91,15 @@ size = "given" if arguments.box else f"of {arguments.window:g} um"
 print(f"chip_drc: {len(windows)} windows {size} with {arguments.halo:g} um halo")
 
 
+# Flat, since on one 360 um window of rel-15 that took half the time of deep mode (maximal deck 408
+# against 733 s, main deck 147 against 296 s, in 0.9 and 0.7 GB) with the same rules reporting.
 def check(index, name):
     folder = out / f"w{index:03d}"
     report = folder / f"{name}.lyrdb"
     command = ["klayout", "-b", "-r", str(deck_folder / DECKS[name]),
                "-rd", f"input={folder / 'window.gds'}", "-rd", f"topcell={top_name}_w{index:03d}",
                "-rd", f"report={report}", "-rd", f"log={folder / (name + '.drc.log')}",
-               "-rd", "threads=1", "-rd", "run_mode=deep"]
+               "-rd", "threads=1", "-rd", "run_mode=flat"]
     start = time.time()
     with open(folder / f"{name}.log", "w") as log:
         try:
@@ -123,7 +125,8 @@ with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         print(f"chip_drc: window {index} {name} {seconds:.0f} s, exit {code}", flush=True)
 
 # Markers
-# A deep run reports a marker once in the cell where it lies, with that cell's placements.
+# A deep run reports a marker once in the cell where it lies, with that cell's placements, and a
+# flat run in the top cell.
 def placements(database, cell_id, known):
     if cell_id not in known:
         cell = database.cell_by_id(cell_id)
