@@ -280,8 +280,8 @@ error terms per slot are held in two 256x64 SRAMs in the correction unit, one pe
 bypass the correction and the rotation for raw calibration records. Waves of a channel that did not take
 part are sent as zero, and when a1 is absent the rotation is skipped and flagged.
 
-One CORDIC of 16 iterations, two per cycle on 20-bit values, serves both the vectoring and the phasor
-generation, so a result is ready nine cycles after its start. An entry's angle, minus *k* times the
+Two CORDIC units of 16 iterations, one per cycle on 20-bit values, serve both the vectoring and the
+phasor generation, and a result is ready seventeen cycles after its start. An entry's angle, minus *k* times the
 reference phase in 16 bits, is formed over two cycles before its CORDIC starts (two partial products,
 then their sum), so that no step carries the whole 15 x 16 bit product; handing an entry to a CORDIC
 takes four cycles. The reference phase has 16 bits (one turn = 65,536). A search of the gather model over

@@ -995,6 +995,19 @@ the clock tree use ideal clocks. A dash means the stage did not produce that fig
      - sign-off drc 3 of 5 (AFil.g, GFil.g)
      - 791,889
      - alwar_rx/release15.rst
+   * - fill16
+     - alwar_rx
+     - rel-15's final GDS with 7734a52's chip GDS steps; 7734a52's tree stage on rel-15's placement
+     - chip GDS, kit density deck and the whole-chip kit decks (probe, outside the flow); tree stage
+       only: one 0.144 ns buffer ahead of the partitions' tree
+     - -
+     - -
+     - -
+     - -
+     - density deck without marker (Activ 35.52%, GatPoly 15.68%); whole-chip kit decks 5,329
+       markers, all in kit cells (Pad.kR, Pad.fR, Pad.d1R, memory pins off grid)
+     - -
+     - alwar_rx/fill16.rst
    * - abstract-negative-14
      - rx_channel
      - c095356

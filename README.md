@@ -14,54 +14,58 @@ DDR result port. Registers, the map and the error terms load over SPI.
 The block in the Release 1.0 layout (runs/alwar_rx/release1.rst): the pad ring with its bond pads
 (supply pads pink), the four partitions (south in R0, north mirrored), the four accumulation banks, the
 map and the two error-term memories in the middle band. runs/alwar_rx/route.png shows that routed layout,
-and runs/alwar_rx/rel14_route.png the latest one (rel-14).
+and runs/alwar_rx/rel15_route.png the latest one (rel-15).
 
 ## Status
 
-**Latest run, rel-15 (runs/alwar_rx/release15.rst, `make signoff` from an empty build at fe5cad4's
-flow, the fill scripts changed during its closing rounds):** the chip GDS now has no GFil.j,
-M1Fil.a1 or TM2.bR marker at the places where the kit's decks found them in rel-14 (nine windows of
-`make chip-drc`'s script, runs/alwar_rx/rel15_chip_drc.txt), but the new fill misses the global
-Activ and GatPoly densities, so the top's full sign-off reads **SIGNOFF FAIL** (29 passed, drc fails
-AFil.g and GFil.g, routing 'tool:' row open; setup +0.002577 ns, hold +0.059077 ns, 281.66 mW,
-runs/alwar_rx/rel15_signoff.txt). The partition is SIGNOFF PASS (29) again from a rebuild from RTL.
-The figures below, and the rel-14 lines, are of the previous layout unless they name rel-15.
+**The design is not signed off. Release 1.0 (commit b9a949b, run rel-1) stays the last release.**
 
-Known issues of the chip GDS (rel-15, kit decks run by scripts/chip_drc.py, not by sign-off):
-
-- alwar_rx:drc:rule/AFil.g and rule/GFil.g (sign-off): the fill's 11.2 um margin round the pad
-  openings takes about 0.9 mm2 from the Activ and GatPoly fill; not repaired.
-- alwar_rx:chip_drc:rule/M2Fil.b, M3Fil.b, M4Fil.b: 32, 12 and 2 markers of fill closer than 0.42 um
-  in the window at (1058.65, 1845.73) to (1358.65, 2145.73) um; cause not read.
-- alwar_rx:chip_drc:rule/Pad.kR, Pad.fR_M2 to Pad.fR_TM2 and Pad.d1R at the kit's bond pads, and
-  Acute markers in the pad ring's south-west corner (186.4, 199.9) um; not repaired.
-- The whole-chip `make chip-drc` (40 windows, both decks) has not finished on any chip GDS; on
-  rel-15's first chip GDS 25 windows of the maximal deck took 70 minutes before it was stopped.
-
-**The design is not signed off.** The latest layout is of main's design at both levels: the
-partition in rel-11 (runs/rx_channel/release11.rst), signed off again unchanged in rel-14, and the top
-in rel-14 (runs/alwar_rx/release14.rst), laid out on the views branch at 1148c07 (merged into main
-unchanged) against partition views that are timed with sign-off's extraction and hold at the top's
-input edges. **Release 1.0 (commit b9a949b, run rel-1) stays the last release.**
+The latest layout is **rel-15** (runs/alwar_rx/release15.rst): one `make signoff NUM_CORES=11
+RX_NUM_CORES=6 SIGNOFF_RX_JOBS=3` from an empty build at fe5cad4's flow, whose fill scripts changed
+during its closing rounds, so that `make signoff` at fe5cad4 would redo its top from the final stage.
 
 - Partition `rx_channel`: **SIGNOFF PASS** (29 checks; setup +0.17957 ns, hold +0.005202 ns at fast,
-  54.821 mW) in rel-13 and again in rel-14, on rel-11's layout.
-- Top `alwar_rx`, rel-14: **SIGNOFF OPEN**, 30 checks passed, with only the routing 'tool:' row open
-  (the bond pads on TopMetal2; signoff/pending). Sign-off's full run (`signoff run
-  signoff/alwar_rx.toml -j 11`, runs/alwar_rx/rel14_signoff.txt) reads setup met at every corner in
-  both modes (+0.013113 ns at slow), hold met (+0.057359 ns), electrical 19 of 19, drc 3 of 3, lvs 28
-  of 28, ir, gatesim 24 of 24 (`catch_up` from seeds 1 to 3 and all ones on both netlists), mutants,
-  levels, goals and record, power 281.67 mW. runs/signoff.csv holds rel-12's figures, which the
-  record check finds within its 2% of this run's.
-- Flat timing over both levels with sign-off's extraction at each corner (the project's reports in
-  rel-14) meets setup and hold in both modes (func setup +0.0131 ns at slow, hold +0.0052 ns at
-  fast); the chip reset's release into `u_chan3`'s FFT clock gate, -0.119 ns in rel-13, has +0.786 ns.
-  The same reports miss one clock budget: the top's registers reach 0.267 ns outside the partitions'
-  span of `core_clk` arrival at slow, against 0.25 ns (signoff/pending), while the whole tree's skew,
-  0.510 ns, meets its 0.7 ns.
-- rel-13 (runs/alwar_rx/release13.rst): a clean clone of 1e4bb1a with an empty build folder,
-  `make signoff NUM_CORES=11 RX_NUM_CORES=6 SIGNOFF_RX_JOBS=3`, rebuilt rel-11's and rel-12's
-  layouts in one command figure for figure. rel-14 has not been rebuilt from a clean clone.
+  54.821 mW). The rebuild from RTL gave rel-11's layout figure for figure.
+- Top `alwar_rx`: **SIGNOFF FAIL**, 29 checks passed (runs/alwar_rx/rel15_signoff.txt). drc fails
+  the global Activ and GatPoly densities (AFil.g 34.96% and GFil.g 14.89% against 35% and 15%), and
+  the routing 'tool:' row is open (the bond pads on TopMetal2; signoff/pending). Setup +0.002577 ns
+  at slow, hold +0.059077 ns, lvs 28 of 28, gatesim 24 of 24, power 281.66 mW.
+- The project's reports with sign-off's extraction: flat timing over both levels met (func setup
+  +0.0026 ns at slow, hold +0.0052 ns at fast); one clock budget missed, the top's registers 0.274 ns
+  outside the partitions' span of `core_clk` at slow against 0.25 ns (signoff/pending).
+- The chip GDS of rel-15 has not been checked whole with the kit's two decks; nine windows round
+  rel-14's faults showed no GFil.j, M1Fil.a1 or TM2.bR, and one window showed fill 0.42 um apart or
+  closer (M2Fil.b 32, M3Fil.b 12, M4Fil.b 2).
+
+Main after rel-15 mends these, not yet in a layout of its own (runs/alwar_rx/fill16.rst, probes on
+rel-15's final layout):
+
+- 7734a52: the metal fill drops pieces that break the fill spacing among themselves, and the Activ
+  and GatPoly fill cell is larger (3.6 x 4.4 um Activ, 4.1 x 3.0 um GatPoly). On rel-15's layout the
+  kit's density deck then reads Activ 35.52% and GatPoly 15.68% without a marker.
+- 7734a52: the tree stage aims the partitions' registers at the middle of the top's, with an
+  allowance for the branches' double-width wires that the placement estimate does not know. On
+  rel-15's placement it adds a 0.144 ns buffer ahead of the partitions' tree, where rel-15 added none.
+- a8428a4 and 1151d3a: the whole-chip kit-deck check (`make chip-drc`) leaves markers of its own
+  cuts to the neighbouring window, runs in flat mode, and runs beside the top's sign-off. On rel-15's
+  layout with main's fill (3.6 x 4.0 um Activ) it ran to its end over the whole chip: 5,329 markers,
+  every one in a kit cell placed unchanged (list below), and none of the fill rules.
+
+The next layout, rel-16, is being built from an empty build folder at main's flow; it has no result
+yet. A `make signoff` at main (partition and top, full sign-off, reports and the whole-chip check)
+takes longer than seven hours on this machine.
+
+Known issues of the chip GDS, from the whole-chip check of both kit decks on rel-15's layout with
+main's fill (runs/alwar_rx/fill16.rst), each in the kit's cells placed unchanged:
+
+- Pad.kR, 3,960 markers: TopVia2 under a pad opening, where the bond pads sit on the I/O cells, for
+  example at (129.02, 502.02) um.
+- Pad.fR (metal exit length of 7 um): Metal2 575, Metal3 to TopMetal1 121 each, TopMetal2 143, at
+  the bond pads, for example at (145.00, 582.00) um.
+- Pad.d1R, 59 markers: the I/O cells' Activ within 11.2 um of a pad opening, for example at
+  (361.28, 141.93) um.
+- metal1_pin_Offgrid, 108 markers: pins 1 nm off the grid in the memories' cell
+  RM_IHPSG13_1P_BLDRV, for example at (834.17, 441.52) um.
 
 Repairs in this layout against rel-10 (five functional faults found by chip-level simulation and
 two requirements that the constraints and the partition grid did not meet), each fault with a
@@ -116,17 +120,13 @@ chip DRC script's message and records), on 1148c07 in 1,996 s and on 12f4f5c (it
 
 Open work:
 
-- `core_clk` budget at the top (rel-14's project report, signoff/pending; rel-15 reads 0.274 ns): the top's registers arrive
-  0.043 ns before and 0.223 ns after the partitions' span at slow (0.267 ns against 0.25 ns); rel-13's
-  report on rel-12's layout read 0.200 ns. The partitions' registers now arrive 0.016 to 0.038 ns
-  earlier, the top's latest register at the same 4.49 ns. The clock balancing at the tree stage made
-  the same choice as in rel-13 (flow/alwar_rx/clock_balance.tcl: the views' inner latency 1.740 ns
-  against 1.722 ns, no delay cells on the partition branches). Flat at slow after routing, the branch
-  from the trunk to the partitions' pins is faster: `partition_clock_root` is reached at 1.679 ns
-  against 1.688 ns, and the pins at 2.298 to 2.312 ns against 2.314 to 2.351 ns (probing sta sessions
-  on both layouts with sign-off's extraction).
-  Not repaired: it needs the top's clock tree or the partition branches moved and another layout,
-  sign-off and report run.
+- `core_clk` budget at the top (signoff/pending): in rel-15 the top's registers arrive 0.039 ns before
+  and 0.235 ns after the partitions' span at slow (0.274 ns against 0.25 ns; rel-14 read 0.267 ns).
+  The repair in the tree stage (7734a52) has not yet been through routing and the clock report.
+- Specification, Gather lead: it says a phasor needs 14 cycles, and its lead table takes a busy
+  stretch of 6 x QUEUE_DEPTH (+1) bank cycles, where a search over the scatter schedule, made while
+  deriving the header's bound, found stretches without a free bank cycle of 17, 29 and 53 cycles at
+  depths 2, 4 and 8. Not yet read against the RTL or changed.
 - The partition views' check that every data input states its `max_transition` has not been seen to
   fail (its parasitic annotation check has, abstract-negative-14).
 - scripts/stage.py counts the absolute paths of some inputs (the partition's memory views under
@@ -195,35 +195,35 @@ Flow changes since rel-6, each at a cause found in a run (details in the records
 
 ## Targets and results
 
-Figures are of main's design, from rel-11 (the partition, commit a013e1d's RTL pulled to f837f72,
-runs/rx_channel/release11.rst) and rel-14 (the top, 1148c07, runs/alwar_rx/release14.rst), unless a
-row names another run (rel-1: Release 1.0, commit b9a949b; rel-6: commit d5bc914,
-runs/alwar_rx/release6.rst; rel-12: the top's previous layout, 4b96378). The project's reports
-(scripts/reports) on rel-14 read sign-off's layout netlists and sign-off's extraction at each corner.
+Figures are of main's design in rel-15, the latest layout (partition and top from an empty build
+at fe5cad4's flow, runs/alwar_rx/release15.rst), unless a row names another run (rel-11: the
+partition's layout, which rel-15 rebuilt unchanged, runs/rx_channel/release11.rst; rel-14: the
+top's previous layout, 1148c07). The project's reports (scripts/reports) read sign-off's layout
+netlists and sign-off's extraction at each corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN, 30 checks passed, only the routing 'tool:' row open | rel-13 and rel-14 (partition), rel-14 (top) |
-| Setup at slow, partition | WNS >= 0 at sign-off | +0.180 ns func, +15.27 ns shift | rel-11 |
-| Hold, partition | >= 0 at every corner | +0.005 ns (fast, both modes) | rel-11 |
-| Setup at slow, top | WNS >= 0 | +0.0131 ns (func; shift +3.593 ns) | rel-14 (after one closing round) |
-| Hold, top | >= 0 | met at every corner in both modes (+0.0574 ns) | rel-14 |
-| Flat timing over both levels | WNS >= 0 | setup +0.0131 ns func slow, hold +0.0052 ns fast; shift +3.593 ns and +0.0052 ns (rel-13 on rel-12's layout: -0.119 ns) | rel-14 (project report, sign-off's extraction per corner) |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); top **SIGNOFF FAIL**, 29 checks passed, drc (global Activ and GatPoly density) failed, the routing 'tool:' row open | rel-15 |
+| Setup at slow, partition | WNS >= 0 at sign-off | +0.180 ns func, +15.27 ns shift | rel-11, rel-15 |
+| Hold, partition | >= 0 at every corner | +0.005 ns (fast, both modes) | rel-11, rel-15 |
+| Setup at slow, top | WNS >= 0 | +0.0026 ns (func) | rel-15 (after three closing rounds) |
+| Hold, top | >= 0 | met at every corner in both modes (+0.0591 ns) | rel-15 |
+| Flat timing over both levels | WNS >= 0 | setup +0.0026 ns func slow, hold +0.0052 ns fast; shift +3.593 ns and +0.0052 ns | rel-15 (project report) |
 | Throughput | no dropped frame | 0 dropped frames | top-function-12b (bench) |
 | Record time | about 2,050 cycles, goal 2,080 | 2,056 core cycles | top-function-12b (bench) |
 | Gaps at queue depths 2, 4 and 8 | none within the map rule | none in `map_limit` at each depth | depth-12 (`make bench-depth`) |
-| Lane window | slack >= 0 at both corners, spread <= 0.5 ns, insertion <= 3.5 ns | setup +0.901 to +1.000 ns and hold +0.787 to +0.833 ns at slow, +1.118 to +1.143 and +1.171 to +1.184 ns at fast; spread at most 0.333 ns; insertion at most 2.349 ns | rel-14 (project report) |
-| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat, flops only | insertion 4.491 ns, skew 0.510 ns at slow (1.979 and 0.196 ns at fast); by part 0.226 ns inside a partition (0.35), 0.010 ns branch mismatch (0.10), **not met**: the top's registers 0.267 ns outside the partitions' span at slow (0.25; 0.065 ns at fast) | rel-14 (project report; signoff/pending) |
-| Result pin spread <= 0.6 ns | both edges | 0.538 ns slow, 0.467 ns fast | rel-14 (project report) |
-| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.119% VDD, 0.152% VSS (project report of sign-off's ir); top VDD 1.387%, VSS 1.449% (sign-off's ir check); totals 1.506% and 1.601% (project report) | rel-11, rel-14 |
-| DRC, LVS | clean | partition DRC 3 of 3, LVS 10 of 10; top DRC 3 of 3 with the density deck, LVS 28 of 28 | rel-11, rel-14 |
+| Lane window | slack >= 0 at both corners, spread <= 0.5 ns, insertion <= 3.5 ns | setup +0.901 to +1.000 ns and hold +0.787 to +0.833 ns at slow, +1.118 to +1.143 and +1.171 to +1.184 ns at fast; spread at most 0.333 ns; insertion at most 2.349 ns | rel-15 (project report) |
+| core_clk insertion <= 6.0 ns, skew <= 0.7 ns | flat, flops only | insertion 4.524 ns, skew 0.521 ns at slow (1.969 and 0.174 ns at fast); by part 0.226 ns inside a partition (0.35), 0.014 ns branch mismatch (0.10), **not met**: the top's registers 0.274 ns outside the partitions' span at slow (0.25; 0.042 ns at fast) | rel-15 (project report; signoff/pending) |
+| Result pin spread <= 0.6 ns | both edges | 0.540 ns slow, 0.466 ns fast | rel-15 (project report) |
+| Static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | partition 0.119% VDD, 0.152% VSS; top VDD 1.388%, VSS 1.451%; totals 1.507% and 1.603% | rel-15 (project report) |
+| DRC, LVS | clean | partition: sign-off drc 3 of 3, lvs 10 of 10. Top: sign-off drc fails AFil.g and GFil.g (Activ 34.96%, GatPoly 14.89%), lvs 28 of 28. Kit decks on the chip GDS: not run whole on rel-15's own; on rel-15's layout with main's fill, 5,329 markers, all in kit cells (Status) | rel-15; fill16 |
 | Partition grid | Metal5 and TopMetal1 | Metal5 straps across the TopMetal1 straps; grid 7 of 7 | rel-11 |
-| Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | rel-14 (project report) |
-| Die | 1.6:1, at most 11,924,640 um2 | 4,368 x 2,730 um = 1.600, 11,924,640 um2 | rel-14 |
+| Channels between partitions | <= 40 um | 39.84 um between partitions, 40.0 um to the band | rel-15 (project report) |
+| Die | 1.6:1, at most 11,924,640 um2 | 4,368 x 2,730 um = 1.600, 11,924,640 um2 | rel-15 |
 | Partition utilization | 53% | 56.1% by sign-off's count with taps and fill | rel-11 |
 | Cells, partition | about 16,000 | 33,956 synthesized (27,713 logic cells) | rel-11 |
-| Power | (for information) | 281.67 mW with the four partitions (54.82 mW each) | rel-14 |
-| Hand-off views | every view read back | 20 of 20 (`make views`) | rel-14 (views branch at 1148c07, clean) |
+| Power | (for information) | 281.66 mW with the four partitions (54.82 mW each) | rel-15 |
+| Hand-off views | every view read back | 20 of 20 (`make views`) | rel-14 (views branch at 1148c07, clean); rel-15's views not recorded |
 
 The die outline follows from the partition outline (1,760.16 x 680.4 um at 53% utilization), the
 pad rows and the 1.6:1 ratio (doc/spec.rst, floorplan).
