@@ -146,9 +146,9 @@ Open work:
   0.5 ns before some of their data registers' at slow and 0.2 ns after at fast (rel-6).
 - The clock pre-route's own global route reports vertical congestion at the result FIFO's gated
   clocks (usage 315 against 30 on one edge, exp13); not yet read further.
-- The `routing:top_layer` 'tool:' row (the 103 bond pads on TopMetal2). Tried again on rel-12's first
-  closing and full sign-off runs, with `--only routing` on rel-12's database (routing-retry-13) and on
-  rel-14's closing and full sign-off runs: unchanged. Standing in: sign-off's routed wire length on
+- The `routing:top_layer` 'tool:' row (the 103 bond pads on TopMetal2). Tried again on rel-14's
+  closing and full sign-off runs, on rel-15's full sign-off run and with `--only routing` on rel-15's
+  database after the tool's notes on closing changed (routing-retry-16): unchanged. Standing in: sign-off's routed wire length on
   TopMetal2 is 0 um (rel-14 too).
 
 Trial and probe scripts kept under runs/ (runs/alwar_rx/scan_enable_sta.tcl, bank_rows7.tcl,
