@@ -166,6 +166,7 @@ Setup of the top before and after its closing rounds, by run (sign-off's timing 
 | rel-10 | fce3673 | -1.115 ns, 60 (TNS -13.64 ns) | -0.020 ns, 2 (TNS -0.032 ns) | **+0.0098 ns, met** (full sign-off) | not needed |
 | rel-12 | 4b96378 | -0.729 ns, 30 (TNS -6.372 ns) | +0.0127 ns (diodes over slew) | -0.0109 ns, 1 | **+0.0206 ns, met** (full sign-off) |
 | rel-14 | 1148c07 | -0.938 ns, 46 (TNS -11.835 ns) | **+0.0131 ns, met** (full sign-off) | not needed | not needed |
+| rel-15 | fe5cad4 | -0.818 ns, 41 | -0.033 ns | -0.043 ns | **+0.0026 ns, met** (full sign-off) |
 
 Flow changes since rel-6, each at a cause found in a run (details in the records):
 
