@@ -114,9 +114,8 @@ runs (1148c07), and the top bench's other eleven runs pass from zeros, all ones 
 states (random-starts-13 and -14).
 
 CI: `bash .ci/run` on a clean clone with an empty HOME (4 cores, beside the runs): CI PASS on
-35c0f1d in 2,236 s (with `make chip-drc-selftest`; later commits change the fill scripts, the
-chip DRC script's message and records), on 1148c07 in 1,996 s and on 12f4f5c (its successors change records and documents only) in 1,980 s, with
-`make bench-depth` (12 of 12 runs).
+1151d3a in 2,522 s (its successors change documents and records only), with `make chip-drc-selftest`
+and `make bench-depth` (12 of 12 runs).
 
 Open work:
 
