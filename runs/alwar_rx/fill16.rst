@@ -130,3 +130,15 @@ Not run
 - Sign-off on any of these GDS files; the densities above are the kit's density deck run alone.
 - The whole-chip check on the 3.6 x 4.4 um fill cell, and in flat mode.
 - Routing, extraction and the clock report after the new clock balance.
+
+rel-16 after routing
+--------------------
+
+rel-16, the layout now being built from an empty build folder at 1151d3a's flow, reached its first
+closing check before this record was written. The project's clock report on its routed top
+(before any closing round) with sign-off's extraction from that check (top_close1, slow) and the
+partition's extraction from its views step: the top's registers lie 0.2365 ns outside the
+partitions' span (0.187 ns early, 0.049 ns late), against rel-15's 0.274 ns; skew 0.504 ns,
+insertion 4.453 ns (runs/alwar_rx/rel16_route_clock_slow.txt). The same check reads setup
+-1.148 ns and hold -0.198 ns before the rounds (rel-15: -0.818 ns). The closing rounds, sign-off and
+the report on the final layout have not run.

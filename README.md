@@ -51,8 +51,10 @@ rel-15's final layout):
   layout with main's fill (3.6 x 4.0 um Activ) it ran to its end over the whole chip: 5,329 markers,
   every one in a kit cell placed unchanged (list below), and none of the fill rules.
 
-The next layout, rel-16, is being built from an empty build folder at main's flow; it has no result
-yet. A `make signoff` at main (partition and top, full sign-off, reports and the whole-chip check)
+The next layout, rel-16, is being built from an empty build folder at 1151d3a's flow. Routed, before
+its closing rounds, its top's registers lie 0.2365 ns outside the partitions' span at slow (sign-off's
+extraction of the first closing check, runs/alwar_rx/fill16.rst), and that check reads setup
+-1.148 ns; its rounds, sign-off and reports have not run. A `make signoff` at main (partition and top, full sign-off, reports and the whole-chip check)
 takes longer than seven hours on this machine.
 
 Known issues of the chip GDS, from the whole-chip check of both kit decks on rel-15's layout with
